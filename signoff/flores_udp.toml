@@ -1,4 +1,4 @@
-include = "signoff/flores_udp.limits.toml"
+include = ["signoff/flores_udp.limits.toml", "signoff/flores_udp.sources.toml"]
 design = "design.json"
 patience = 3
 

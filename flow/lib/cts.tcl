@@ -4,15 +4,17 @@ set ::corners {slow fast}
 load_stage placed
 set block [ord::get_db_block]
 
-# register clock pins and the branch above them
-proc clock_pin {inst} {
-  foreach name {CLK clk} {
+# clock pins of registers and macros, and the branch above them
+# The register-file macros have two, wclk and rclk.
+proc clock_pins {inst} {
+  set iterms {}
+  foreach name {CLK clk wclk rclk} {
     set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend iterms $iterm
     }
   }
-  return NULL
+  return $iterms
 }
 
 proc clock_branch {iterm} {
@@ -40,17 +42,50 @@ proc clock_branch {iterm} {
   }
 }
 
+# The middle of the partition's shortest and longest rising insertion delay, from its slow view
+proc block_latency {block} {
+  set file [open [block_lib $block slow]]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\s*\\(\"(\[-0-9.eE+\]+)\"\\)" $text match value]} {
+      utl::error FLW 42 "the view of $block gives no $kind clock tree path"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
 # Macro clock pins are taken off the net while the tree is built, because the builder would give them a
-# separate tree clocked well ahead of the flops.
+# separate tree clocked well ahead of the flops. A partition behind a clock gate of its own keeps its gate,
+# so the gate's clock pin is taken off instead.
 set macro_clocks {}
+set hung {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [clock_pin $inst]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend macro_clocks $iterm
-    $iterm disconnect
+  set iterms [clock_pins $inst]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set latency 0.0
+  set moved $iterms
+  if {[lsearch -exact $::blocks [[$inst getMaster] getName]] >= 0} {
+    set latency [block_latency [[$inst getMaster] getName]]
+    set net [$iterm getNet]
+    foreach candidate [$net getITerms] {
+      set gate [$candidate getInst]
+      if {[$candidate isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} {
+        set moved [list [$gate findITerm CLK]]
+      }
+    }
+  }
+  lappend hung [list $moved $iterms $latency]
+  foreach pin $moved {
+    $pin disconnect
   }
 }
 
@@ -90,38 +125,48 @@ foreach net [$block getNets] {
     lappend taps $net
   }
 }
-if {[llength $macro_clocks] > 0 && [llength $taps] == 0} {
+if {[llength $hung] > 0 && [llength $taps] == 0} {
   utl::error FLW 40 "no net of the ungated clock to hang the macros on"
 }
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the ungated net that brings the pin
 # closest to the flops' mean arrival. The ungated flops lie far from the low macro, and a pin hung on the
-# nearest flop leaf arrived 76 ps after the mean.
+# nearest flop leaf arrived 76 ps after the mean. A partition's pin is aimed its own insertion delay ahead
+# of the mean, so that its registers and the top's meet at the boundary.
 set dbu [$block getDbUnitsPerMicron]
 set index 0
-foreach iterm $macro_clocks {
+foreach entry $hung {
+  lassign $entry moved iterms latency
+  set iterm [lindex $iterms 0]
   set macro [$iterm getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
+  set target [expr {$mean_arrival - $latency}]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set box [$macro getBBox]
-  set halo [expr {round(($::macro_halo + 0.5) * $dbu)}]
-  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $halo}]
+  set input [lindex $moved 0]
+  if {$moved eq $iterms} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $iterms {
+      $pin connect $net
+    }
+    set box [$macro getBBox]
+    set halo [expr {round(($::macro_halo + 0.5) * $dbu)}]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $halo}]
+    }
+    set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
   }
-  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
 
   # Trying a net costs a parasitic estimate, so only the eight nearest drivers that arrive 20 to 150 ps
-  # ahead of the mean are tried.
+  # ahead of the target are tried, or the eight closest in time where none does.
   set candidates {}
+  set timed {}
   foreach tap $taps {
     foreach candidate [$tap getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -129,32 +174,41 @@ foreach iterm $macro_clocks {
       }
     }
     set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-    if {$arrival < $mean_arrival - 150 || $arrival > $mean_arrival - 20} {
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lappend timed [list $tap [expr {abs($arrival - ($target - 20))}]]
+    if {$arrival < $target - 150 || $arrival > $target - 20} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $tap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    lappend candidates [list $tap $distance $arrival]
   }
-  set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
+  # A partition's gate adds its own delay and a longer wire, so its earliest candidates are tried too.
   if {[llength $candidates] == 0} {
-    utl::error FLW 41 "no ungated net arrives 20 to 150 ps ahead of the mean for [$macro getName]"
+    set candidates [lrange [lsort -real -index 1 $timed] 0 7]
+  } elseif {$moved eq $iterms} {
+    set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
+  } else {
+    set candidates [concat [lrange [lsort -real -index 1 $candidates] 0 3] [lrange [lsort -real -index 2 $candidates] 0 7]]
   }
 
   set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
   set best ""
   set best_error 1e18
   foreach tap [lmap candidate $candidates {lindex $candidate 0}] {
-    [$buffer findITerm A] connect $tap
+    $input connect $tap
     estimate_parasitics -placement
-    set error [expr {abs([get_property $pin arrival_max_rise] - $mean_arrival)}]
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
     if {$error < $best_error} {
       set best_error $error
       set best $tap
     }
-    [$buffer findITerm A] disconnect
+    $input disconnect
   }
-  [$buffer findITerm A] connect $best
-  utl::report [format "%s clock from %s, %.1f ps from the mean arrival of %.1f ps" [$macro getName] [$best getName] $best_error $mean_arrival]
+  $input connect $best
+  estimate_parasitics -placement
+  utl::report [format "%s clock from %s, arrives at %.1f ps, %.1f ps from its target of %.1f ps (flop mean %.1f ps)" \
+    [$macro getName] [$best getName] [get_property $pin arrival_max_rise] $best_error $target $mean_arrival]
+  lappend macro_clocks $iterm
   incr index
 }
 connect_supplies
@@ -186,7 +240,7 @@ set file [open [file join $::reports cts_summary.rpt] w]
 puts $file "hold cells $hold_cells"
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
-    set path [find_timing_paths -path_delay $delay -corner $corner]
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
     puts $file [format "%s %s worst %.1f ps at %s" $corner $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }
@@ -196,7 +250,7 @@ set arrivals {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [[$inst getMaster] isBlock]} {
-    set iterm [clock_pin $inst]
+    set iterm [lindex [clock_pins $inst] 0]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }

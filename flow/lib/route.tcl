@@ -27,7 +27,7 @@ extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 set file [open [file join $::reports routed_summary.rpt] w]
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
-    set path [find_timing_paths -path_delay $delay -corner $corner]
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
     puts $file [format "%s %s worst %.1f ps at %s" $corner $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
 }

@@ -6,8 +6,15 @@ set stage placed
 if {[info exists ::env(VIEW_STAGE)]} {
   set stage $::env(VIEW_STAGE)
 }
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 load_stage $stage
-estimate_parasitics -placement
+if {$stage in {routed eco final}} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set views [file join $::build views]
 file mkdir $views
