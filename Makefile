@@ -96,7 +96,7 @@ build/%/routed.odb: build/%/cts.odb build/%/routed.inputs
 build/%/eco.odb: build/%/routed.odb build/%/eco.inputs
 	$(call run_stage,eco)
 
-build/%/final.odb: build/%/eco.odb build/%/final.inputs
+build/%/final.odb: build/%/eco.odb build/%/final.inputs $$(GDS_$$*)
 	$(call run_stage,finish)
 
 build/%/final.gds: build/%/final.odb

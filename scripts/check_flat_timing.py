@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat timing across both levels in sta: setup and hold WNS of every mode at every corner."""
+"""Flat timing across both levels in sta: setup and hold WNS of every mode at every corner, and the clock
+insertion delay of each level with the step between them at the boundary."""
 
 import argparse
 import concurrent.futures
@@ -57,8 +58,13 @@ def session(mode, corner, libraries, netlists, spefs):
     if errors:
         raise common.CheckFailed(f"{mode} {corner}: {errors[0]}; see {log}")
     unannotated = sum(int(count) for count in re.findall(r"Found (\d+) unannotated drivers", text))
+    clocks = {level: tuple(map(float, values)) for level, *values in
+              re.findall(r"^CLOCK (top|copy) registers (\d+) min (\S+) mean (\S+) max (\S+)$", text, re.M)}
+    boundary = re.findall(r"^CLOCK boundary (\S+)$", text, re.M)
+    if set(clocks) != {"top", "copy"} or len(boundary) != 1:
+        raise common.CheckFailed(f"{mode} {corner}: no insertion delay of both levels in {log}")
     try:
-        return float(setup), float(hold), unannotated
+        return float(setup), float(hold), unannotated, clocks, float(boundary[0])
     except ValueError:
         raise common.CheckFailed(f"{mode} {corner}: unreadable slack {setup!r} {hold!r}; see {log}")
 
@@ -93,12 +99,18 @@ def main():
         lines = ["flat WNS in ps" + (" (no parasitics)" if args.no_spef else ""),
                  f"  {'mode':<8} {'corner':<6} {'setup':>9} {'hold':>9} {'drivers without parasitics':>28}"]
         failed = []
-        for (mode, corner), (setup, hold, unannotated) in slacks.items():
+        for (mode, corner), (setup, hold, unannotated, clocks, boundary) in slacks.items():
             lines.append(f"  {mode:<8} {corner:<6} {setup:>9.1f} {hold:>9.1f} {unannotated:>28}")
             if setup < 0 or hold < 0:
                 failed.append(f"{mode} {corner}")
             if abs(setup) > 1e9 or abs(hold) > 1e9:
                 failed.append(f"{mode} {corner} (no path timed)")
+        lines.append("late insertion delay at the registers in ps: min, mean, max (skew is max - min); "
+                     "boundary is the partition's mean less the top's")
+        lines.append(f"  {'mode':<8} {'corner':<6} {'top':>26} {'udp_copy':>26} {'boundary':>9}")
+        for (mode, corner), (setup, hold, unannotated, clocks, boundary) in slacks.items():
+            cells = ["{:.1f} {:.1f} {:.1f}".format(*clocks[level][1:]) for level in ("top", "copy")]
+            lines.append(f"  {mode:<8} {corner:<6} {cells[0]:>26} {cells[1]:>26} {boundary:>9.1f}")
         if failed:
             raise common.CheckFailed("\n".join(lines) + f"\nnegative or missing slack in {', '.join(failed)}")
         return lines

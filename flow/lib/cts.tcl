@@ -99,15 +99,19 @@ read_sdc $::sdc
 estimate_parasitics -placement
 
 # mean late arrival at the flops
-set sum 0.0
-set count 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    incr count
+proc flop_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
   }
+  return [expr {$sum / $count}]
 }
-set mean_arrival [expr {$sum / $count}]
+set mean_arrival [flop_mean]
+set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
 
 # nets of the ungated branch that drive clock buffers or flops
 set taps {}
@@ -190,6 +194,9 @@ foreach entry $hung {
   } else {
     set candidates [concat [lrange [lsort -real -index 1 $candidates] 0 3] [lrange [lsort -real -index 2 $candidates] 0 7]]
   }
+  if {$moved ne $iterms} {
+    set candidates [linsert $candidates 0 [list $port_net 0 0]]
+  }
 
   set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
   set best ""
@@ -211,6 +218,56 @@ foreach entry $hung {
   lappend macro_clocks $iterm
   incr index
 }
+# A partition's registers can sit further behind its pin than the top's tree reaches even from the clock
+# port. The top's whole tree is then pushed back by a chain of buffers at its root, one at a time, until
+# the mean arrival of the top's flops meets the partition's.
+foreach entry $hung {
+  lassign $entry moved iterms latency
+  if {$moved eq $iterms} {
+    continue
+  }
+  set pin [get_pins [[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]]
+  set late [expr {[get_property $pin arrival_max_rise] + $latency - $mean_arrival}]
+  set root_loads {}
+  foreach load [$port_net getITerms] {
+    if {$load ne [lindex $moved 0]} {
+      lappend root_loads $load
+    }
+  }
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set core [$block getCoreArea]
+  set index 0
+  set head NULL
+  while {$late > 10 && $index < 16} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_root_$index]
+    set net [odb::dbNet_create $block clknet_root_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    if {$head eq "NULL"} {
+      foreach load $root_loads {
+        $load disconnect
+        $load connect $net
+      }
+    } else {
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    $buffer setLocation $x [expr {[$core yMax] - ($index + 1) * $height}]
+    $buffer setPlacementStatus PLACED
+    set head $buffer
+    incr index
+    estimate_parasitics -placement
+    set mean_arrival [flop_mean]
+    set late [expr {[get_property $pin arrival_max_rise] + $latency - $mean_arrival}]
+  }
+  utl::report [format "root delay of %d buffers: flop mean %.1f ps, partition pin %.1f ps, its registers %.1f ps late" \
+    $index $mean_arrival [get_property $pin arrival_max_rise] $late]
+}
+
 connect_supplies
 estimate_parasitics -placement
 repair_clock_nets

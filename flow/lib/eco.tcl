@@ -4,7 +4,7 @@ set ::corners {slow fast}
 set ::clock_tree_built 1
 load_stage routed
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.3
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # pins of every signal net, to find the nets that the repair touches
 proc net_pins {} {

@@ -5,10 +5,13 @@ set ::clock_tree_built 1
 load_stage cts
 
 # global route
-# Without -allow_congestion the stage stops on overflow, before detailed routing is tried.
+# The platform's adjustment of 0.25 with 50 extra iterations. At 0.3 and 30 iterations 23 overflow were left on
+# M4 and M6, and the stage stopped there. A few left now go on to the detailed router, whose violations are the
+# measure, and the congestion report keeps them.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.3
-global_route -congestion_report_file [file join $::reports congestion.rpt] -congestion_iterations 30 -verbose
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file [file join $::reports congestion.rpt] -congestion_iterations 50 \
+  -allow_congestion -verbose
 
 # Timing is repaired in the eco stage, on extracted parasitics. Repair on global-route parasitics reroutes
 # the grid after every inserted cell, and its hold pass had not ended after 17 minutes.
