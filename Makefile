@@ -50,13 +50,13 @@ build/%/routed.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/route.tcl)
 
 build/%/eco.inputs: FORCE
-	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl)
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/extract.tcl)
 
 build/%/final.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/finish.tcl)
 
 build/%/views.inputs: FORCE
-	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) constraints/$*/views.sdc flow/lib/views.tcl)
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) constraints/$*/views.sdc flow/lib/views.tcl flow/lib/extract.tcl)
 
 build/%/layout.inputs: FORCE
 	$(call stamp,flow/lib/setup.tcl flow/lib/picture.tcl flow/lib/picture.py)

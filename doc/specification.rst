@@ -374,8 +374,35 @@ Crossings
      - synchronizer
      - two flops on ``tck``
    * - BIST fail bits
-     - qualified
-     - stable while done is 1, read after it
+     - other
+     - stable from the end of a run to the next start, read after done;
+       the TAP samples them on its own state, so no synchronizer gates them
+   * - TAP registers into ``scan_out[5]``
+     - other
+     - read only in scan shift, where the TAP runs on ``clk``
+   * - walker-number bits of ``walk_data``
+     - static
+     - tied inside ``udp_copy``
+
+Clock tree
+~~~~~~~~~~
+
+Each level's tree is built from BUFx4 to BUFx12 on M4 to M7. The clock pins
+of the macros (``clk`` of the descriptor macros, ``wclk`` and ``rclk`` of the
+register files) are taken off the net while the tree is built, because the
+tree builder would clock them on a separate tree well ahead of the flops. Each
+macro then gets a BUFx8 beside its pins, fed from the ungated net that brings
+the pins nearest to the mean arrival at the flops.
+
+In the top, ``udp_copy`` is clocked through the copy-engine clock gate, whose
+clock input is fed straight from the ``clk`` port. The partition's registers
+sit their own insertion delay behind its pin, the middle of the shortest and
+longest clock-tree path in its slow view (328 ps at SS). The top's register
+tree therefore starts behind a chain of BUFx12 at its root, one buffer added
+at a time until the mean arrival at the top's flops meets the partition's.
+Hold cells from the kit's HB delay cells are then added with a 5 ps margin,
+because hold inside the partition reads a few picoseconds worse in flat timing
+than alone.
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~

@@ -59,3 +59,56 @@ load_ff = 5.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["reset_sync.sync_first"]
+reason = "core reset, asserted at once and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["tap.u_trst_sync.sync_first"]
+reason = "TAP reset, released through two flops on the TAP clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tap.control[0]"]
+to = ["mbist.u_run_sync.sync_first"]
+reason = "BIST run bit from the TAP into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done"]
+to = ["tap.u_done_sync.sync_first"]
+reason = "BIST done bit from clk into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tap.control"]
+reason = "macro mask, algorithm and copy-test bits are held while the run bit is set and are taken only at a run start, which the synchronized run bit gives"
+
+[[crossing]]
+scheme = "other"
+from = ["bist_fail"]
+to = ["tap.dr_shift"]
+reason = "fail bits hold from the end of a run to the next run start, and BIST_STATUS is read only after the synchronized done bit is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_tdo"]
+to = ["scan_out[5]"]
+reason = "the TAP's registers end chain 5, which is read only in scan shift, where every chain runs on clk through the test clock mux"
+
+[[crossing]]
+scheme = "static"
+from = ["copy.walk_data[107]", "copy.walk_data[108]", "copy.walk_data[109]", "copy.walk_data[220]", "copy.walk_data[221]", "copy.walk_data[331]", "copy.walk_data[333]", "copy.walk_data[445]"]
+reason = "walker-number bits of each walker's request, tied to 0 inside udp_copy"
+
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["tap_tms", "tap_tdi"]
+reason = "the tester holds the TAP pins in scan capture, where the TAP's registers run on clk"

@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
 load_stage routed
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
 
 # pins of every signal net, to find the nets that the repair touches
 proc net_pins {} {
@@ -23,18 +25,62 @@ proc net_pins {} {
   return $pins
 }
 
-# one repair round on routed parasitics
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+proc worst {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+  return [format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# repair on routed parasitics
+extract_routed
 set before_pins [net_pins]
+set file [open [file join $::reports eco_summary.rpt] w]
+foreach corner {slow fast} {
+  puts $file "routed $corner setup [worst max $corner], hold [worst min $corner]"
+}
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_pin_swap
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -skip_pin_swap
+
+# The resizer mends hold here by sizing down and inserts no cell (RSZ-0064), so each endpoint still short gets
+# a delay cell in front of it, where its setup slack at SS allows. HB4xp67 gives about 34 ps at FF, HB2xp67 about 20.
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set short [expr {-[get_property $path slack]}]
+    set cell HB2xp67_ASAP7_75t_L
+    set gain 25.0
+    if {$short > 15.0} {
+      set cell HB4xp67_ASAP7_75t_L
+      set gain 45.0
+    }
+    if {[get_property $pin slack_max] < $gain + 10.0} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+  }
+}
 set_dont_use $delay_cells
+puts $file "delay cells inserted by endpoint: $added"
 
 # Placed cells are locked while the new ones are legalized, so only repair cells move.
-set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -58,9 +104,11 @@ foreach {name terms} [net_pins] {
     incr touched
   }
 }
+puts $file "nets rerouted: $touched"
 utl::report "nets rerouted: $touched"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc [file join $::reports eco_drc.rpt]
 connect_supplies
 save_stage eco
+close $file

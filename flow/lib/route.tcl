@@ -25,15 +25,5 @@ check_antennas
 
 save_stage routed
 
-# timing on extracted parasitics
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-set file [open [file join $::reports routed_summary.rpt] w]
-foreach corner {slow fast} {
-  foreach {check delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
-    puts $file [format "%s %s worst %.1f ps at %s" $corner $check [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-  }
-}
-close $file
-report_clock_skew
-report_stage routed
+# Timing after detailed routing is read in a session of its own, in the eco stage and in sign-off. Read in
+# this session, the port budgets' reference pins had lost their clock arrival and showed misses of over 1 ns.

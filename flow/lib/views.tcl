@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # the views' SDC has no driving cell on clk, which write_timing_model would fold into every arc
 set ::sdc [file join $::root constraints $::level views.sdc]
@@ -11,7 +12,7 @@ if {$stage ne "placed"} {
 }
 load_stage $stage
 if {$stage in {routed eco final}} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_routed
 } else {
   estimate_parasitics -placement
 }
