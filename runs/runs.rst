@@ -182,3 +182,63 @@ column.
      -
      - 10,274
      - udp_copy clock tree on the committed floorplan
+   * - 17
+     - ``udp_copy``
+     - clock tree
+     - -0.4
+     - -0.001
+     - -0.9 SS, +2.0 FF; 3,551 cells
+     -
+     -
+     - 10,274
+     - First full pass
+   * - 18
+     - ``flores_udp``
+     - clock tree
+     - +9.8
+     - 0
+     - -0.9 SS, -3.5 FF; 847 cells
+     -
+     -
+     - 21,445
+     - First full pass
+   * - 19
+     - ``udp_copy``
+     - detailed route
+     -
+     -
+     -
+     - 0 (GR)
+     - 0 (router)
+     -
+     - First full pass
+   * - 20
+     - ``flores_udp``
+     - detailed route
+     -
+     -
+     -
+     - 90 (GR)
+     - 0 (router)
+     -
+     - First full pass
+   * - 21
+     - ``udp_copy``
+     - GDS, whole sign-off
+     - -167.5
+     - -13.9
+     - -51.6 FF
+     - 0
+     - 0 beyond stock
+     - 7,115
+     - First full pass
+   * - 22
+     - ``flores_udp``
+     - GDS, whole sign-off
+     - -1,136.6
+     - -312.9
+     - -137.5 FF
+     - 0
+     - 18 (M6.AUX.3)
+     - 3,407
+     - First full pass

@@ -51,3 +51,24 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# inputs and outputs that the layout leaves unconnected
+[[allow]]
+what = "unread_input"
+names = ["cmd_operands[0]", "cmd_operands[1]", "cmd_operands[2]", "cmd_operands[3]", "cmd_operands[18]", "cmd_operands[19]", "cmd_operands[20]", "cmd_operands[21]", "cmd_operands[22]", "cmd_operands[23]", "cmd_operands[24]", "cmd_operands[25]", "cmd_operands[26]", "cmd_operands[27]", "cmd_operands[28]", "cmd_operands[29]", "cmd_operands[30]", "cmd_operands[31]"]
+reason = "shared-memory address word of a bulk copy: the box is 16-byte aligned and shared memory ends at 256 KB, so only bits 17:4 are read"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_operands[32]", "cmd_operands[33]", "cmd_operands[34]", "cmd_operands[50]", "cmd_operands[51]", "cmd_operands[52]", "cmd_operands[53]", "cmd_operands[54]", "cmd_operands[55]", "cmd_operands[56]", "cmd_operands[57]", "cmd_operands[58]", "cmd_operands[59]", "cmd_operands[60]", "cmd_operands[61]", "cmd_operands[62]", "cmd_operands[63]"]
+reason = "barrier address word of a bulk copy: the barrier is 8-byte aligned in 256 KB of shared memory, so only bits 17:3 (operand bits 49:35) are read"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_operands[226]", "cmd_operands[227]", "cmd_operands[228]", "cmd_operands[229]", "cmd_operands[230]", "cmd_operands[231]", "cmd_operands[232]", "cmd_operands[233]", "cmd_operands[234]", "cmd_operands[235]", "cmd_operands[236]", "cmd_operands[237]", "cmd_operands[238]", "cmd_operands[239]", "cmd_operands[240]", "cmd_operands[241]", "cmd_operands[242]", "cmd_operands[243]", "cmd_operands[244]", "cmd_operands[245]", "cmd_operands[246]", "cmd_operands[247]", "cmd_operands[248]", "cmd_operands[249]", "cmd_operands[250]", "cmd_operands[251]", "cmd_operands[252]", "cmd_operands[253]", "cmd_operands[254]", "cmd_operands[255]"]
+reason = "flags word of a bulk copy: only the operation (bits 1:0) is defined"
+
+[[allow]]
+what = "constant_output"
+names = ["walk_data[107]", "walk_data[108]", "walk_data[109]", "walk_data[220]", "walk_data[221]", "walk_data[331]", "walk_data[333]", "walk_data[445]"]
+reason = "walker-number bits of each walker's request, a constant of the walker"

@@ -95,15 +95,68 @@ foreach inst $locked {
 
 # The router keeps the wires of a net whose pins moved or changed, so they are removed first.
 set touched 0
+set changed {}
 foreach {name terms} [net_pins] {
   if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $terms} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    foreach iterm [$net getITerms] {
+      dict set changed [[$iterm getInst] getName] 1
+    }
     incr touched
   }
 }
+
+# A new or resized cell can take the only access point of a neighbour's pin, and the router then stops
+# with DRT-1231 on a net that was not touched. The nets of every cell within a micron of a changed one are
+# rerouted too.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {2 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set margin $dbu
+set neighbours 0
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach other [dict get $bins $x,$y] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 || [[$other getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts $file "nets of neighbouring cells rerouted: $neighbours"
 puts $file "nets rerouted: $touched"
 utl::report "nets rerouted: $touched"
 global_route -end_incremental -allow_congestion

@@ -1,0 +1,215 @@
+First full pass
+===============
+
+Both levels were rebuilt from a clean build folder at commit 618b886 and
+later, taken through the clock tree, routing and GDS, and run whole through
+sign-off (runs 17 to 22). The ECO stage did not finish, so the databases that
+sign-off read are the routed ones with fill, without timing repair after
+routing. Runs were on 15 cores, with ``udp_copy`` at eight threads and the top
+at six.
+
+Partition clock tree (run 17)
+-----------------------------
+
+``make cts-udp_copy`` reproduced run 16 exactly: 3,551 hold cells, setup
+-0.4 ps and hold -0.9 ps at SS, insertion 307 to 424 ps at SS, on placement
+parasitics.
+
+Top clock tree (run 18)
+-----------------------
+
+The partition's views were written from its post-tree database, so its
+Liberty carries its clock insertion:
+
+.. code-block:: text
+
+   timing_type : min_clock_tree_path;  values("266.70157");
+   timing_type : max_clock_tree_path;  values("388.51419");
+
+``udp_copy`` is clocked through the copy-engine clock gate in the top, so the
+stage now keeps the partition behind its gate and hangs the gate's clock pin
+instead of the partition's. The register-file macros have two clock pins
+(``wclk``, ``rclk``), which the first attempt missed, so they had been left to
+the tree builder's macro tree. With both taken off, the top's flops have a mean
+arrival of 344.6 ps, and the partition's registers (328 ps behind its pin)
+needed their pin at 17 ps. Even fed from the ``clk`` port itself, the gate
+(ICGx1, RVT) and 86 um of wire bring the pin to 159 ps:
+
+.. code-block:: text
+
+   copy clock from clk, arrives at 159.4 ps, 142.4 ps from its target of 17.0 ps (flop mean 344.6 ps)
+   root delay of 5 buffers: flop mean 476.9 ps, partition pin 154.2 ps, its registers 4.8 ps late
+   [INFO RSZ-0032] Inserted 847 hold buffers.
+
+The fix is a chain of BUFx12 at the root of the top's register tree, grown one
+buffer at a time until the top's flops meet the partition's. Hold cells fell
+from 5,409 with the repair stopped (run 15) to 847.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 18
+   * - partition registers against the top's mean
+     - 123 ps late at the pin, no latency in the view
+     - 4.8 ps late
+   * - hold cells
+     - 5,409, stopped (RSZ-0060)
+     - 847
+   * - setup worst, SS
+     - -80 ps
+     - +9.8 ps
+   * - hold worst
+     - -411 ps
+     - -0.9 ps SS, -3.5 ps FF
+
+Routing (runs 19 and 20)
+------------------------
+
+At the adjustment of 0.3 with 30 extra iterations, the global route of
+``udp_copy`` ended with 23 overflow on M4 and M6, and the stage stopped with
+GRT-0116. At the platform's 0.25 with 50 iterations it was clean. The top kept
+90 overflow (M3 17, M4 26, M5 15, M6 24, M7 8) and went on to detailed routing
+with ``-allow_congestion``. Both detailed routes converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - ``udp_copy`` violations
+     - top violations
+   * - 0
+     - 23,173
+     - 13,126
+   * - 1
+     - 5,278
+     - 3,092
+   * - 2
+     - 4,189
+     - 2,545
+   * - 3
+     - 196
+     - 134
+   * - 4
+     - 3
+     - 16
+   * - 5 and 6
+     - 1
+     - 1
+   * - 7
+     - 0
+     - 0
+
+The route stage took 62 minutes for ``udp_copy`` and 69 for the top. The
+technology LEF has no antenna rules, and ``check_antennas`` finds nothing.
+
+Timing read in the routing session was wrong: ``fill_ready`` showed
+-1,240.8 ps there and +372.0 ps in a fresh session, because the port budgets'
+reference pins had lost their clock arrival. The stage no longer reports
+timing.
+
+Extraction in the flow
+----------------------
+
+The ECO stage's first runs saw no setup miss where sign-off read -167.5 ps. Two
+faults in the flow's extraction were the cause, found on the net into
+``wd_in[142]`` of the high descriptor macro:
+
+.. code-block:: text
+
+   Found 47156 unannotated drivers.
+    Wire capacitance: 0.00          (flow, two corners loaded)
+    Wire capacitance: 54.61         (after the fix)
+   u_desc_table.u_bank_high.u_macro/wd_in[142] (fakeram7_64x256) 1504.8 1672.8 -168.0 (VIOLATED)
+
+With two corners loaded, ``extract_parasitics`` annotated no net at all, and
+the technology LEF has no via resistance. The flow now sets the platform's cut
+resistances, writes the extracted SPEF and reads it back for each corner; its
+worst slacks then equal sign-off's (setup -168.0 ps, hold -51.6 ps).
+
+ECO stage
+---------
+
+With correct parasitics the stage inserted 110 buffers on 173 slew
+violations, repaired 311 setup endpoints, and sized cells for hold. The
+resizer inserted no hold cell (RSZ-0064, -73.1 ps cut to -24.5 ps by sizing), so
+the stage adds one HB delay cell in front of each endpoint still short. The
+incremental detailed route then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_desc_table.entry_valid\[63\]$_SDFFE_PP0P_/SE does not have access point
+
+The pin belongs to an untouched cell beside a new one. The stage now also
+removes the wires of every cell within a micron of a changed one before
+routing. That run had not finished when this record was written.
+
+Whole sign-off runs (runs 21 and 22)
+------------------------------------
+
+``udp_copy`` (run 21) passes lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power,
+ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions. The top
+(run 22) passes lock, design, bench, coverage, mutants, size, equiv, rtl,
+structure, crossings, placement, grid, routing, antenna, corners, parasitics,
+sdc, constrained, exceptions and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``udp_copy`` (run 21)
+     - ``flores_udp`` (run 22)
+   * - die
+     - 209.952 x 74.79 um
+     - 237.06 x 119.61 um, 28,355 um2
+   * - placed cells
+     - 46,072
+     - 24,829
+   * - utilization
+     - 68.1%
+     - 77.7% (partition as a macro)
+   * - wire, vias
+     - 371,019 um, 569,673
+     - 269,909 um, 339,896
+   * - router violations
+     - 0
+     - 0
+   * - setup worst
+     - -167.5 ps (func SS)
+     - -1,136.6 ps (func SS)
+   * - hold worst
+     - -51.6 ps (func FF)
+     - -137.5 ps (func FF)
+   * - clock latency, skew
+     - 357 ps, 121 ps
+     - 462 ps, 135 ps
+   * - port-register skew
+     - 73.1 ps (limit 58.8)
+     - 64.1 ps (limit 58.8)
+   * - power
+     - 15.0 mW (11.7 mW macros), estimate
+     - not measured
+   * - static drop
+     - 0.17% on VDD_TC (limit 0.3%), estimate
+     - not measured
+
+What failed, with its figure, stands in ``signoff/pending``. The top's misses
+have three causes. No ECO ran on it. The partition's views were rewritten from
+its finished database after the top's clock tree, so the abstract in the top's
+database differs from the LEF in 13 implant-layer obstructions, and drc and lvs
+stop at ``udp_copy is not drawn as in its library``. The final netlist fails
+every gate-level run (operand data of another cycle, ``fill_ready`` held low)
+while the synthesized netlist passes and equiv proves them equal, so power and
+drop were not measured; the cause was not found in this pass. The top's drc
+also shows 18 markers of M6.AUX.3 (M6 may not bend) at about (145.3, 78.4) um,
+not yet traced.
+
+The top's structure check passes. ``udp_copy``'s lists 8 constant walker-number
+outputs and 65 operand bits that the copy engine never reads (alignment bits,
+address bits above 256 KB, and the undefined flag bits). These now have
+``[[allow]]`` entries with their reasons, not yet rerun.
+
+Not done in this pass: the ECO on either level, the top rebuilt on the
+partition's final views, the ``--record`` runs, and the summed drop.

@@ -13,33 +13,39 @@ level `flores_udp`.
 
 ![placed layout of flores_udp](doc/flores_udp_placed.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both levels
-are synthesized at full size and placed with no negative slack. The clock tree,
-routing and the whole sign-off run are not done yet, and the RTL is not frozen.
+The design is **not signed off**. Both levels have been routed to GDS and run
+whole through sign-off once (runs 21 and 22), without timing repair after
+routing. Every miss stands in `signoff/pending` with its figure and cause.
+
+**RTL freeze** is declared at commit 618b886: `rtl/` and `macros/` have not
+changed since commit 25d2b17, and later changes to them will come as patches
+under `eco/`.
 
 ## Targets and results
 
-Figures from commit eab0381 and the runs named, which are numbered as in the
-run table under `runs/`. Placement figures are at the SS corner with 5% OCV and
-35 ps uncertainty, ideal clocks and placement parasitics.
+Figures from the runs named, which are numbered as in the run table under
+`runs/`. Sign-off figures are at SS, TT and FF with 5% OCV, 35 ps setup and
+8 ps hold uncertainty, on extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS | placed WNS 0 (worst slack +58.4 ps); after its clock tree -0.4 ps setup and -0.9 ps hold at SS, placement parasitics | runs 13, 16 |
-| clock, `flores_udp` | 1.176 ns at SS | placed WNS 0 (worst slack +38.4 ps); no clock tree yet | run 13 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload` |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request` |
-| SLVT share | at most 35% of instances | 5.1% (`udp_copy`), 3.3% (top) placed | run 13 |
-| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die, 54.1% | run 8 |
-| IR drop | 3% per rail at 1.25 x peak (2.4% measured, 0.3% + 2.1%) | estimate only: 0.66% `udp_copy` VDD_TC, 2.02% VDD, 2.17% VSS | run 9 |
-| cells | about 50,000 placed | 63,785 placed (40,502 + 23,283); `udp_copy` adds 3,551 hold cells at its clock tree | runs 13, 16 |
-| routing | no overflow, no DRC | `udp_copy` global route clean, detailed route stopped at 3,996 violations; top global route 73 overflow | runs 11, 12 |
-| DRC, LVS, sign-off | SIGNOFF PASS at both levels | not run | |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -167.5 ps (func SS), hold -51.6 ps (func FF), routed without ECO | 21 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -1,136.6 ps (func SS), hold -137.5 ps (func FF), routed without ECO | 22 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 21, 22 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 21, 22 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 21, 22 |
+| SLVT share | at most 35% of instances | 4.9% (`udp_copy`), 3.3% (top) after the clock tree | runs 17, 18 |
+| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2), 54.1% placed | run 13 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | 0.17% on VDD_TC in `udp_copy` (estimate); top not measured | runs 21, 22 |
+| cells | about 50,000 placed | 70,901 (46,072 + 24,829) after the clock trees and routing | runs 21, 22 |
+| routing | no overflow, no DRC | 0 router violations at both levels; top drc 18 markers of M6.AUX.3 | runs 19 to 22 |
+| DRC, LVS | no class of error beyond a stock block's | `udp_copy` passes both; top stops at the partition's abstract | runs 21, 22 |
+| sign-off | SIGNOFF PASS at both levels | FAIL at both levels | runs 21, 22 |
 
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
-estimates. The drop figures are estimates for that reason and because their
-power came from a fixed toggle rate. Open items stand in `signoff/pending`.
+estimates, and so are the power and drop figures. Open items stand in
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -49,7 +55,7 @@ power came from a fixed toggle rate. Open items stand in `signoff/pending`.
 | `rtl/` | SystemVerilog, one module per file (`common/`, `top/`, `copy/`) |
 | `macros/` | behavioural models of the two macros and the fault package the testbench uses |
 | `model/` | reference model and the generator of `tb/vectors/` |
-| `tb/` | self-checking top-level testbench and its known misses (`tb/pending`) |
+| `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library (`lib/`) and the block settings of each level |
 | `scripts/`, `tests/` | the project's own netlist checks and their bad cases |
@@ -65,10 +71,18 @@ installed `signoff` command, which the project needs and does not contain.
 
 ## Use
 
-    make synth-udp_copy place-udp_copy views-udp_copy
-    make synth-flores_udp place-flores_udp
-    make ci            # the test command: what CI runs
+    make final-udp_copy views-udp_copy   # partition to GDS and its views
+    make final-flores_udp                # top to GDS
+    make ci                              # the test command: what CI runs
+    make signoff                         # both levels from a clean build, sign-off and the own checks
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
-the flow of `udp_copy` through global placement with its checks,
-`signoff run --early` at both levels, and the floorplan check.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the flow of `udp_copy` through global placement with its checks,
+`signoff run --early` at both levels, and the floorplan check. `make signoff`
+takes hours and runs outside CI. `make power-sources` writes the bump feed
+points in `signoff/flores_udp.sources.toml` from the bump map.
+
+Where the sign-off command cannot judge an item, the project's own script
+under `scripts/` stands in: scan flush, four-state reset and isolation
+simulations, MBIST on the final netlist, SLVT share, utilization, the summed
+drop and flat timing. Each has a bad case in `tests/cases/` that it fails on.
