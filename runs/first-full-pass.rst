@@ -202,7 +202,15 @@ database differs from the LEF in 13 implant-layer obstructions, and drc and lvs
 stop at ``udp_copy is not drawn as in its library``. The final netlist fails
 every gate-level run (operand data of another cycle, ``fill_ready`` held low)
 while the synthesized netlist passes and equiv proves them equal, so power and
-drop were not measured; the cause was not found in this pass. The top's drc
+drop were not measured. The testbench writes the ``iss_*`` inputs from class
+tasks, and Verilator 5.046 does not order the logic that reads them after such
+writes. In the final netlist the gate ``reset_sync.q & iss_valid`` feeds a scan
+flop whose next state reads D three times, so it stays a separate net and is
+updated only after the flops, and ``issue.i_valid`` takes ``iss_valid`` a cycle
+late; the first packet lost is the one that starts the copy-engine clock. With
+every scan flop's next state rewritten as ``scan_en ? SI : D`` in a copy of the
+flattened netlist, all twelve runs pass. The cure is a testbench that drives
+every input from a module process, as it already does for the TAP pins. The top's drc
 also shows 18 markers of M6.AUX.3 (M6 may not bend) at about (145.3, 78.4) um,
 not yet traced.
 
@@ -210,6 +218,38 @@ The top's structure check passes. ``udp_copy``'s lists 8 constant walker-number
 outputs and 65 operand bits that the copy engine never reads (alignment bits,
 address bits above 256 KB, and the undefined flag bits). These now have
 ``[[allow]]`` entries with their reasons, not yet rerun.
+
+Own checks on the final netlists
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush
+     - pass: 20 chains and 7,391 cells in ``udp_copy``, 30 chains and 10,612 cells in the top, 744 shifts
+   * - reset, four-state
+     - pass at both levels (127 core and 8 ``tck`` cycles after reset at the top)
+   * - MBIST
+     - pass, with a planted fault caught in the high descriptor macro
+   * - isolation, four-state
+     - pass after the bench fix below (674 cycles, 3,221 always-on flops compared); fails as it should with a walker's valid clamp held open
+   * - utilization
+     - fail: 57.6% of the top's core after the trees and routing (54.1% at placement)
+   * - flat timing
+     - fail: setup -1,136.6 ps, hold -52.2 ps at func SS; the partition's registers 89.6 ps behind the top's
+
+The isolation check first failed in every cycle from 85.8 ns with "a control
+output is unknown", while every output was 0 in both runs. Icarus 13 reads
+stale bits above the width of a concatenation passed to ``$isunknown``, so the
+bench now tests each control output alone. A clock-to-output delay on every
+flop model changed nothing, so the clock tree is not the cause.
+
+In flat timing the partition's registers arrive 89.6 ps after the top's at SS,
+where the clock-tree stage estimated 4.8 ps. The copy-engine clock gate (ICGx1,
+RVT) drives 30 um of routed wire to the partition's pin, and the partition's
+views were written from its finished database after the top's tree was built.
 
 Not done in this pass: the ECO on either level, the top rebuilt on the
 partition's final views, the ``--record`` runs, and the summed drop.

@@ -61,10 +61,12 @@ def session(mode, corner, libraries, netlists, spefs):
     clocks = {level: tuple(map(float, values)) for level, *values in
               re.findall(r"^CLOCK (top|copy) registers (\d+) min (\S+) mean (\S+) max (\S+)$", text, re.M)}
     boundary = re.findall(r"^CLOCK boundary (\S+)$", text, re.M)
-    if set(clocks) != {"top", "copy"} or len(boundary) != 1:
-        raise common.CheckFailed(f"{mode} {corner}: no insertion delay of both levels in {log}")
+    # In tc_off the copy-engine clock is stopped by case analysis, so only the top's registers are clocked.
+    expected = {"top"} if mode == "tc_off" else {"top", "copy"}
+    if set(clocks) != expected or len(boundary) != (len(expected) - 1):
+        raise common.CheckFailed(f"{mode} {corner}: no insertion delay of {' and '.join(sorted(expected))} in {log}")
     try:
-        return float(setup), float(hold), unannotated, clocks, float(boundary[0])
+        return float(setup), float(hold), unannotated, clocks, float(boundary[0]) if boundary else None
     except ValueError:
         raise common.CheckFailed(f"{mode} {corner}: unreadable slack {setup!r} {hold!r}; see {log}")
 
@@ -109,8 +111,10 @@ def main():
                      "boundary is the partition's mean less the top's")
         lines.append(f"  {'mode':<8} {'corner':<6} {'top':>26} {'udp_copy':>26} {'boundary':>9}")
         for (mode, corner), (setup, hold, unannotated, clocks, boundary) in slacks.items():
-            cells = ["{:.1f} {:.1f} {:.1f}".format(*clocks[level][1:]) for level in ("top", "copy")]
-            lines.append(f"  {mode:<8} {corner:<6} {cells[0]:>26} {cells[1]:>26} {boundary:>9.1f}")
+            cells = ["{:.1f} {:.1f} {:.1f}".format(*clocks[level][1:]) if level in clocks else "stopped"
+                     for level in ("top", "copy")]
+            step = f"{boundary:.1f}" if boundary is not None else "-"
+            lines.append(f"  {mode:<8} {corner:<6} {cells[0]:>26} {cells[1]:>26} {step:>9}")
         if failed:
             raise common.CheckFailed("\n".join(lines) + f"\nnegative or missing slack in {', '.join(failed)}")
         return lines

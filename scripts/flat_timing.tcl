@@ -41,7 +41,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1 >> $::env(REPORT)
 set means [dict create]
 # insertion delay at each level's registers, late, and the step between the two means
 set late [dict create top {} copy {}]
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   set level top
   if {[string match "$::env(COPY_INSTANCE)/*" [get_full_name $pin]]} {
     set level copy

@@ -170,7 +170,10 @@ module isolation_tb;
       compare("tap_tdo", dut_tap_tdo, reference_tap_tdo);
       compare("scan_out", dut_scan_out, reference_scan_out);
 
-      if ($isunknown({dut_iss_credit, dut_opnd_valid, dut_req0_valid, dut_req1_valid, dut_fill_ready, dut_tap_tdo})) begin
+      // Each output is tested alone, because Icarus reads stale bits above the width of a concatenation
+      // passed to $isunknown and reports a known value as unknown.
+      if ($isunknown(dut_iss_credit) || $isunknown(dut_opnd_valid) || $isunknown(dut_req0_valid) ||
+          $isunknown(dut_req1_valid) || $isunknown(dut_fill_ready) || $isunknown(dut_tap_tdo)) begin
         complain("a control output is unknown");
       end
 
