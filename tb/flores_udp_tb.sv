@@ -71,6 +71,50 @@ module flores_udp_tb;
 
   flores_udp dut (.*);
 
+  // pin drivers
+  // Methods write the next_ values alone, and this process copies them to
+  // the pins each time a method is about to wait. Verilator 5.046 does not
+  // order the logic behind a pin written from a method, and the netlist took
+  // iss_valid one cycle late.
+  logic next_rst_n = 1'b0;
+  logic next_test_mode = 1'b0;
+  logic next_iss_valid = 1'b0;
+  logic [3:0] next_iss_warp = '0;
+  logic [4:0] next_iss_opcode = '0;
+  logic [4:0] next_iss_dst = '0;
+  logic [1:0] next_iss_dst_mask = '0;
+  logic [4:0] next_iss_src_a = '0;
+  logic [4:0] next_iss_src_b = '0;
+  logic [31:0] next_iss_imm = '0;
+  logic [7:0] next_iss_tag = '0;
+  logic next_req0_ready = 1'b0;
+  logic next_req1_ready = 1'b0;
+  logic next_fill_valid = 1'b0;
+  logic [5:0] next_fill_index = '0;
+  logic next_fill_half = 1'b0;
+  logic [255:0] next_fill_data = '0;
+  event drive_update;
+
+  always @(drive_update) begin
+    rst_n = next_rst_n;
+    test_mode = next_test_mode;
+    iss_valid = next_iss_valid;
+    iss_warp = next_iss_warp;
+    iss_opcode = next_iss_opcode;
+    iss_dst = next_iss_dst;
+    iss_dst_mask = next_iss_dst_mask;
+    iss_src_a = next_iss_src_a;
+    iss_src_b = next_iss_src_b;
+    iss_imm = next_iss_imm;
+    iss_tag = next_iss_tag;
+    req0_ready = next_req0_ready;
+    req1_ready = next_req1_ready;
+    fill_valid = next_fill_valid;
+    fill_index = next_fill_index;
+    fill_half = next_fill_half;
+    fill_data = next_fill_data;
+  end
+
   // result
   int errors = 0;
   bit finished = 1'b0;
@@ -656,36 +700,43 @@ module flores_udp_tb;
   // drivers
   always @(negedge clk) begin
     if (ready_percent[0] >= 0) begin
-      req0_ready = $urandom_range(99) < ready_percent[0];
+      next_req0_ready = $urandom_range(99) < ready_percent[0];
     end
     if (ready_percent[1] >= 0) begin
-      req1_ready = $urandom_range(99) < ready_percent[1];
+      next_req1_ready = $urandom_range(99) < ready_percent[1];
     end
     if (fill_auto) begin
       if (fill_queue.size() > 0 && $urandom_range(99) < fill_percent) begin
-        fill_valid = 1'b1;
-        fill_index = fill_queue[0].index;
-        fill_half = fill_queue[0].half;
-        fill_data = fill_queue[0].data;
+        next_fill_valid = 1'b1;
+        next_fill_index = fill_queue[0].index;
+        next_fill_half = fill_queue[0].half;
+        next_fill_data = fill_queue[0].data;
       end else begin
-        fill_valid = 1'b0;
-        fill_index = 6'($urandom);
-        fill_half = 1'($urandom);
-        fill_data = {8{$urandom}};
+        next_fill_valid = 1'b0;
+        next_fill_index = 6'($urandom);
+        next_fill_half = 1'($urandom);
+        next_fill_data = {8{$urandom}};
       end
     end
+
+    req0_ready = next_req0_ready;
+    req1_ready = next_req1_ready;
+    fill_valid = next_fill_valid;
+    fill_index = next_fill_index;
+    fill_half = next_fill_half;
+    fill_data = next_fill_data;
   end
 
   function automatic void drive_issue(issue_t op);
-    iss_valid = op.valid;
-    iss_warp = op.warp;
-    iss_opcode = op.opcode;
-    iss_dst = op.dst;
-    iss_dst_mask = op.mask;
-    iss_src_a = op.src_a;
-    iss_src_b = op.src_b;
-    iss_imm = op.imm;
-    iss_tag = op.tag;
+    next_iss_valid = op.valid;
+    next_iss_warp = op.warp;
+    next_iss_opcode = op.opcode;
+    next_iss_dst = op.dst;
+    next_iss_dst_mask = op.mask;
+    next_iss_src_a = op.src_a;
+    next_iss_src_b = op.src_b;
+    next_iss_imm = op.imm;
+    next_iss_tag = op.tag;
   endfunction
 
   function automatic issue_t make_op(logic [4:0] opcode, int warp = 0, int dst = 0, logic [1:0] mask = 2'b11,
@@ -849,6 +900,11 @@ module flores_udp_tb;
   bit tap_sampling = 1'b0;
 
   wire tap_driver_clock = test_mode ? clk : tck;
+  event trst_assert;
+
+  always @(trst_assert) begin
+    trst_n = 1'b0;
+  end
 
   always @(negedge tap_driver_clock) begin
     if (tap_requests.size() > 0) begin
@@ -877,16 +933,17 @@ module flores_udp_tb;
 
     // cycle steps
     task step();
+      -> drive_update;
       @(negedge clk);
-      iss_valid = 1'b0;
-      iss_warp = 4'($urandom);
-      iss_opcode = 5'($urandom);
-      iss_dst = 5'($urandom);
-      iss_dst_mask = 2'($urandom);
-      iss_src_a = 5'($urandom);
-      iss_src_b = 5'($urandom);
-      iss_imm = $urandom;
-      iss_tag = 8'($urandom);
+      next_iss_valid = 1'b0;
+      next_iss_warp = 4'($urandom);
+      next_iss_opcode = 5'($urandom);
+      next_iss_dst = 5'($urandom);
+      next_iss_dst_mask = 2'($urandom);
+      next_iss_src_a = 5'($urandom);
+      next_iss_src_b = 5'($urandom);
+      next_iss_imm = $urandom;
+      next_iss_tag = 8'($urandom);
     endtask
 
     task idle(int count);
@@ -998,7 +1055,7 @@ module flores_udp_tb;
     task reset_pulse(int low_cycles = 8, bit junk = 1'b1);
       int t;
       t = cycle;
-      rst_n = 1'b0;
+      next_rst_n = 1'b0;
       monitor_on = 1'b0;
       commit_writes(t);
       foreach (writes[i]) begin
@@ -1017,25 +1074,28 @@ module flores_udp_tb;
       drop_boxes();
       fill_queue.delete();
       fill_auto = 1'b0;
-      fill_valid = 1'b0;
+      next_fill_valid = 1'b0;
       idle(3);
       for (int i = 0; i < low_cycles + 2; i++) begin
         if (i == low_cycles) begin
-          rst_n = 1'b1;
+          next_rst_n = 1'b1;
         end
         if (junk) begin
           drive_issue(make_op(i % 3 == 0 ? OP_OPRD : OP_MOVI, 14, 31, 2'b11, 31, 31, $urandom, 8'($urandom)));
-          fill_valid = 1'b1;
+          next_fill_valid = 1'b1;
         end
         step();
       end
-      fill_valid = 1'b0;
+      next_fill_valid = 1'b0;
       fill_auto = 1'b1;
       config_stage = config_model;
       config_active = config_model;
       tc_reset_since = cycle;
       held = '{1'b0, 1'b0};
       monitor_on = 1'b1;
+
+      // update the pins here too, as this task can end a fork branch and a join does not
+      -> drive_update;
     endtask
 
     task engine_up();
@@ -1060,6 +1120,7 @@ module flores_udp_tb;
     // tap
     task tap_clock(bit tms_value, bit tdi_value, output bit tdo_value);
       tap_requests.push_back('{reset: 1'b0, tms: tms_value, tdi: tdi_value, sample: 1'b1});
+      -> drive_update;
       wait (tap_samples.size() > 0);
       tdo_value = tap_samples.pop_front();
     endtask
@@ -1695,8 +1756,8 @@ module flores_udp_tb;
       for (int round = 0; round < 2; round++) begin
         wait_quiet();
         ready_percent = round == 0 ? '{-1, 100} : '{100, -1};
-        req0_ready = round != 0;
-        req1_ready = round == 0;
+        next_req0_ready = round != 0;
+        next_req1_ready = round == 0;
         for (int k = 0; k < 4; k++) begin
           copy(6, k, 20 + k);
         end
@@ -1720,10 +1781,10 @@ module flores_udp_tb;
     // a beat held on the fill port through tc_reset
     task hold_fill(beat_t beat);
       fill_auto = 1'b0;
-      fill_valid = 1'b1;
-      fill_index = beat.index;
-      fill_half = beat.half;
-      fill_data = beat.data;
+      next_fill_valid = 1'b1;
+      next_fill_index = beat.index;
+      next_fill_half = beat.half;
+      next_fill_data = beat.data;
       fill_taken_cycle = -1;
     endtask
 
@@ -1734,7 +1795,7 @@ module flores_udp_tb;
       while (fill_taken_cycle < 0 && cycle < clear_cycle + 40) begin
         step();
       end
-      fill_valid = 1'b0;
+      next_fill_valid = 1'b0;
       fill_auto = 1'b1;
       if (fill_taken_cycle != clear_cycle + 2) begin
         fail($sformatf("held fill beat taken %0d cycles after the CONFIG that cleared tc_reset, expected 2",
@@ -1753,7 +1814,7 @@ module flores_udp_tb;
 
       // never-clocked TAP, rst_n alone
       tck_running = 1'b0;
-      trst_n = 1'b0;
+      -> trst_assert;
       reset_pulse(10, 1'b1);
       read_status(0);
       ready_percent = '{50, 50};
@@ -1773,7 +1834,7 @@ module flores_udp_tb;
 
       // TAP on clk in test_mode, and trst_n alone on either clock
       for (int mode = 1; mode >= 0; mode--) begin
-        test_mode = 1'(mode);
+        next_test_mode = 1'(mode);
         tap_reset();
         check_idcode();
         tap_instruction(IR_BYPASS);
@@ -1856,6 +1917,7 @@ module flores_udp_tb;
 
       // trst_n with tck running in mid-run of MBIST
       bist_start(10'h1FF, 1'b0, 1'b0);
+      -> drive_update;
       repeat (12) @(posedge tck);
       tap_reset();
       check_idcode();
@@ -2051,6 +2113,7 @@ module flores_udp_tb;
 
         // trst_n in mid-run of a descriptor run
         bist_start(10'h3FF, 1'b0, 1'b1);
+        -> drive_update;
         repeat (20) @(posedge tck);
         tap_reset();
         check_idcode();
@@ -2114,8 +2177,8 @@ module flores_udp_tb;
       // two last requests and a rejected copy in one cycle, over every offset
       for (int offset = 0; offset < 16; offset++) begin
         ready_percent = '{-1, -1};
-        req0_ready = 1'b0;
-        req1_ready = 1'b0;
+        next_req0_ready = 1'b0;
+        next_req1_ready = 1'b0;
         copy(1, 0, 1);
         copy(1, 1, 1);
         while (!(req0_valid && req1_valid)) begin
@@ -2127,8 +2190,8 @@ module flores_udp_tb;
         while (cycle < reject_cycle + offset) begin
           step();
         end
-        req0_ready = 1'b1;
-        req1_ready = 1'b1;
+        next_req0_ready = 1'b1;
+        next_req1_ready = 1'b1;
         idle(20);
         ready_percent = '{100, 100};
         wait_quiet();
@@ -2179,24 +2242,24 @@ module flores_udp_tb;
 
       wait_quiet();
       fill_auto = 1'b0;
-      fill_valid = 1'b0;
+      next_fill_valid = 1'b0;
       copy(11, 0, target);
       stage = 0;
       guard = 0;
       while (stage < 4 && guard < 200) begin
         guard++;
-        fill_valid = 1'b0;
+        next_fill_valid = 1'b0;
         if ((stage == 0 || stage == 2) && fill_ready) begin
-          fill_valid = 1'b1;
-          fill_index = beats[stage / 2].index;
-          fill_half = beats[stage / 2].half;
-          fill_data = beats[stage / 2].data;
+          next_fill_valid = 1'b1;
+          next_fill_index = beats[stage / 2].index;
+          next_fill_half = beats[stage / 2].half;
+          next_fill_data = beats[stage / 2].data;
           if (sched_count > 0) begin
             issue(make_op(OP_COPY, 11, 0, 2'b00, 4, 0, 32'(other)));
           end else begin
             step();
           end
-          fill_valid = 1'b0;
+          next_fill_valid = 1'b0;
           if (fill_taken_cycle == cycle - 1) begin
             stage++;
           end
@@ -2358,13 +2421,13 @@ module flores_udp_tb;
           while (!fill_ready && cycle - start < 100) begin
             step();
           end
-          fill_valid = 1'b1;
-          fill_index = 6'(i);
-          fill_half = 1'(beat ^ i);
-          fill_data = fill_half ? value[511:256] : value[255:0];
+          next_fill_valid = 1'b1;
+          next_fill_index = 6'(i);
+          next_fill_half = 1'(beat ^ i);
+          next_fill_data = next_fill_half ? value[511:256] : value[255:0];
           fill_taken_cycle = -1;
           copy(14, i % 8, i);
-          fill_valid = 1'b0;
+          next_fill_valid = 1'b0;
           fill_auto = 1'b1;
           if (fill_taken_cycle != cycle - 1) begin
             fail($sformatf("beat %0d of descriptor %0d not taken beside its copy", beat, i));
