@@ -221,3 +221,19 @@ specification. Neither changed the architecture.
      - moderate
      - The status word is taken in the ``RDSTAT``'s I cycle.
      - ``resets``, ``power``, ``mbist``: status reads next to ``CONFIG``
+   * - V4
+     - The gate-level runs of the final top netlist failed from the first
+       configuration packet on, because the testbench wrote ``iss_*`` from
+       class methods and Verilator 5.046 updated a gate behind ``iss_valid``
+       only after the flops had taken it.
+     - serious (testbench)
+     - Every input is driven from a module process that copies values the
+       methods prepare. No design change.
+     - sign-off gatesim on the final netlist, 96 runs
+   * - V5
+     - The isolation check reported a control output unknown in every cycle
+       of the final netlist while every output was 0, because Icarus read
+       stale bits in ``$isunknown`` of a concatenation.
+     - moderate (check)
+     - Each control output is tested alone.
+     - isolation check on the final netlist, and its open-clamp bad case

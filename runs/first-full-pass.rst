@@ -141,9 +141,13 @@ incremental detailed route then stopped:
 
    [ERROR DRT-1231] Pin u_desc_table.entry_valid\[63\]$_SDFFE_PP0P_/SE does not have access point
 
-The pin belongs to an untouched cell beside a new one. The stage now also
-removes the wires of every cell within a micron of a changed one before
-routing. That run had not finished when this record was written.
+The pin belongs to an untouched cell beside a new one. A second try removed
+the wires of every cell within a micron of a changed one as well. That took in
+the scan-enable and clock nets, whose guides the incremental global route does
+not rebuild, and the first detailed-routing pass ended with 326,220 violations,
+so the run was stopped. The stage now keeps one free site on each side of every
+new or resized cell while it legalizes them, so that no neighbour loses the
+access to its pins.
 
 Whole sign-off runs (runs 21 and 22)
 ------------------------------------
@@ -209,8 +213,10 @@ flop whose next state reads D three times, so it stays a separate net and is
 updated only after the flops, and ``issue.i_valid`` takes ``iss_valid`` a cycle
 late; the first packet lost is the one that starts the copy-engine clock. With
 every scan flop's next state rewritten as ``scan_en ? SI : D`` in a copy of the
-flattened netlist, all twelve runs pass. The cure is a testbench that drives
-every input from a module process, as it already does for the TAP pins. The top's drc
+flattened netlist, all twelve runs pass. The testbench now drives every input from
+a module process, as it already did for the TAP pins, and all 96 gate-level
+runs (12 tests, three random starts and all ones, on both netlists) pass on the
+run 22 netlist with unchanged RTL figures. The top's drc
 also shows 18 markers of M6.AUX.3 (M6 may not bend) at about (145.3, 78.4) um,
 not yet traced.
 

@@ -33,6 +33,10 @@ proc worst {delay corner} {
 # repair on routed parasitics
 extract_routed
 set before_pins [net_pins]
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
 set file [open [file join $::reports eco_summary.rpt] w]
 foreach corner {slow fast} {
   puts $file "routed $corner setup [worst max $corner], hold [worst min $corner]"
@@ -81,12 +85,21 @@ set_dont_use $delay_cells
 puts $file "delay cells inserted by endpoint: $added"
 
 # Placed cells are locked while the new ones are legalized, so only repair cells move.
+# A new or resized cell abutting a flop took the only access point of its SE pin, and the router stopped
+# with DRT-1231 on a net that was not touched, so changed cells keep a site free on each side.
 set locked {}
+set changed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $changed] > 0} {
+  set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -95,68 +108,16 @@ foreach inst $locked {
 
 # The router keeps the wires of a net whose pins moved or changed, so they are removed first.
 set touched 0
-set changed {}
 foreach {name terms} [net_pins] {
   if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $terms} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    foreach iterm [$net getITerms] {
-      dict set changed [[$iterm getInst] getName] 1
-    }
     incr touched
   }
 }
 
-# A new or resized cell can take the only access point of a neighbour's pin, and the router then stops
-# with DRT-1231 on a net that was not touched. The nets of every cell within a micron of a changed one are
-# rerouted too.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {2 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend bins $x,$y $inst
-    }
-  }
-}
-set margin $dbu
-set neighbours 0
-foreach name [dict keys $changed] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} {
-        continue
-      }
-      foreach other [dict get $bins $x,$y] {
-        set near [$other getBBox]
-        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 || [[$other getMaster] isBlock]} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts $file "nets of neighbouring cells rerouted: $neighbours"
 puts $file "nets rerouted: $touched"
 utl::report "nets rerouted: $touched"
 global_route -end_incremental -allow_congestion
