@@ -120,12 +120,16 @@ build/%/layout.png: build/%/placed.odb build/%/layout.inputs
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/picture.log flow/lib/picture.tcl
 	$(KLAYOUT) -zz -rd boxes=build/$*/layout.tsv -rd image=$@ -r flow/lib/picture.py
 
+# routed layout, drawn from the GDS with the signal metals only
+build/%/routed.png: build/%/final.gds flow/lib/routed_picture.py
+	$(KLAYOUT) -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$@ -r flow/lib/routed_picture.py
+
 $(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
 $(foreach level,$(LEVELS),$(eval place-$(level): build/$(level)/placed.odb))
 $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)))
 views-udp_copy: build/udp_copy/views/udp_copy.lef
-pictures: $(foreach level,$(LEVELS),build/$(level)/layout.png)
+pictures: $(foreach level,$(LEVELS),build/$(level)/layout.png build/$(level)/routed.png)
 
 # rerun one stage from the database that exists, without its prerequisites
 redo-%:

@@ -152,6 +152,10 @@ access to its pins.
 Whole sign-off runs (runs 21 and 22)
 ------------------------------------
 
+The pictures of the routed levels (``doc/flores_udp_routed.png``,
+``doc/udp_copy_routed.png``, M2 to M7) are drawn by ``make pictures`` from the
+GDS that these runs read.
+
 ``udp_copy`` (run 21) passes lock, design, bench, coverage, mutants, gatesim,
 size, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power,
 ir, drc, lvs, corners, parasitics, sdc, constrained and exceptions. The top

@@ -11,7 +11,7 @@ two `fakeram7_64x256`, the start-address unit and four walkers) is a hardened
 partition on the switched rail VDD_TC, isolated by clamps in the always-on top
 level `flores_udp`.
 
-![placed layout of flores_udp](doc/flores_udp_placed.png)
+![routed layout of flores_udp, M2 to M7](doc/flores_udp_routed.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run
 whole through sign-off once (runs 21 and 22), without timing repair after
