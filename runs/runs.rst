@@ -242,3 +242,13 @@ column.
      - 18 (M6.AUX.3)
      - 3,407
      - First full pass
+   * - 23
+     - ``flores_udp``
+     - whole sign-off, recorded
+     - -1,136.6
+     - -312.9
+     - -137.5 FF
+     - 0
+     - 18 (M6.AUX.3)
+     - 3,407
+     - First full pass
