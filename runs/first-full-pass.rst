@@ -145,9 +145,11 @@ The pin belongs to an untouched cell beside a new one. A second try removed
 the wires of every cell within a micron of a changed one as well. That took in
 the scan-enable and clock nets, whose guides the incremental global route does
 not rebuild, and the first detailed-routing pass ended with 326,220 violations,
-so the run was stopped. The stage now keeps one free site on each side of every
-new or resized cell while it legalizes them, so that no neighbour loses the
-access to its pins.
+so the run was stopped. A third try kept one free site on each side of every
+new or resized cell while they were legalized, and stopped with DRT-1231 on the
+same ``SE`` pin, so the blocked access does not come from an abutting new cell.
+The cause is not found yet, and the stage stands as in the second run: it
+repairs, but its routing stops on that pin.
 
 Whole sign-off runs (runs 21 and 22)
 ------------------------------------
@@ -274,7 +276,7 @@ Own checks on the final netlists
    * - summed drop
      - pass: VSS 2.08%, VDD 1.79%, VDD_TC 0.39% against 2.4% (run 23 with run 21)
    * - flat timing
-     - fail: setup -1,136.6 ps, hold -52.2 ps at func SS; the partition's registers 89.6 ps behind the top's
+     - fail in every mode and corner: setup -1,136.6 ps and hold -52.2 ps at SS (shift meets setup, +575.9 ps); the partition's registers 89.6 ps behind the top's at SS, 43.8 ps at TT, 18.8 ps at FF
 
 The isolation check first failed in every cycle from 85.8 ns with "a control
 output is unknown", while every output was 0 in both runs. Icarus 13 reads

@@ -33,10 +33,6 @@ proc worst {delay corner} {
 # repair on routed parasitics
 extract_routed
 set before_pins [net_pins]
-set before_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set before_masters [$inst getName] [[$inst getMaster] getName]
-}
 set file [open [file join $::reports eco_summary.rpt] w]
 foreach corner {slow fast} {
   puts $file "routed $corner setup [worst max $corner], hold [worst min $corner]"
@@ -85,21 +81,12 @@ set_dont_use $delay_cells
 puts $file "delay cells inserted by endpoint: $added"
 
 # Placed cells are locked while the new ones are legalized, so only repair cells move.
-# A new or resized cell abutting a flop took the only access point of its SE pin, and the router stopped
-# with DRT-1231 on a net that was not touched, so changed cells keep a site free on each side.
 set locked {}
-set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-}
-if {[llength $changed] > 0} {
-  set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -117,7 +104,6 @@ foreach {name terms} [net_pins] {
     incr touched
   }
 }
-
 puts $file "nets rerouted: $touched"
 utl::report "nets rerouted: $touched"
 global_route -end_incremental -allow_congestion
