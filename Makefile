@@ -102,6 +102,15 @@ build/%/final.odb: build/%/eco.odb build/%/final.inputs $$(GDS_$$*)
 build/%/final.gds: build/%/final.odb
 	test -s $@
 
+# Fill and GDS straight from the routed database, without the eco stage, as for the first sign-off runs.
+# Run it for udp_copy before flores_udp, whose GDS takes the partition's.
+define finish_routed
+finish-routed-$(1): build/$(1)/routed.odb
+	mkdir -p build/$(1)/logs
+	LEVEL=$(1) STAGE=routed $$(OPENROAD) -log build/$(1)/logs/finish_routed.log flow/lib/finish.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call finish_routed,$(level))))
+
 # One session a corner, so the fast view keeps its own clock-to-output.
 # The views come from the finished database; VIEW_STAGE=cts lets the top's tree start before the partition is routed.
 VIEW_STAGE ?= final
@@ -170,7 +179,7 @@ ci:
 	step floorplan_bad_case bad_case
 	! grep -q '^FAIL' build/ci/status.txt
 
-.PHONY: FORCE ci ci-flow pictures views-udp_copy $(foreach level,$(LEVELS),synth-$(level) place-$(level) clean-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)))
+.PHONY: FORCE ci ci-flow pictures views-udp_copy $(foreach level,$(LEVELS),finish-routed-$(level)) $(foreach level,$(LEVELS),synth-$(level) place-$(level) clean-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)))
 
 # bump feed points for the top's drop analysis, kept in signoff/ as a generated file
 power-sources: build/flores_udp/pdn.odb

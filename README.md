@@ -76,6 +76,22 @@ installed `signoff` command, which the project needs and does not contain.
     make ci                              # the test command: what CI runs
     make signoff                         # both levels from a clean build, sign-off and the own checks
 
+The eco stage stops in its detailed routing (DRT-1231 on an untouched scan
+flop's `SE` pin), so `make final-LEVEL` and `make signoff` stop there for now.
+The first sign-off runs read databases finished straight from routing:
+
+    make cts-udp_copy && make VIEW_STAGE=cts views-udp_copy
+    make routed-udp_copy finish-routed-udp_copy
+    make -o build/udp_copy/views/udp_copy.lef -o build/udp_copy/views/udp_copy_slow.lib \
+         -o build/udp_copy/synth.v routed-flores_udp
+    make -B -o build/udp_copy/final.odb views-udp_copy
+    make -o build/udp_copy/views/udp_copy.lef -o build/udp_copy/views/udp_copy_slow.lib \
+         -o build/udp_copy/synth.v finish-routed-flores_udp
+
+The partition's views are thus written twice, from its post-tree database for
+the top's clock tree and from its finished database for sign-off, and the top
+keeps the post-tree abstract (the cause of the top's drc and lvs misses).
+
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the flow of `udp_copy` through global placement with its checks,
 `signoff run --early` at both levels, and the floorplan check. `make signoff`
