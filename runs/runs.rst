@@ -252,3 +252,13 @@ column.
      - 18 (M6.AUX.3)
      - 3,407
      - First full pass
+   * - 24
+     - ``udp_copy``
+     - whole sign-off, recorded
+     - -167.5
+     - -13.9
+     - -51.6 FF
+     - 0
+     - 0 beyond stock
+     - 7,115
+     - First full pass

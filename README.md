@@ -14,7 +14,7 @@ level `flores_udp`.
 ![routed layout of flores_udp, M2 to M7](doc/flores_udp_routed.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run
-whole through sign-off (runs 21 to 23), without timing repair after routing. Every miss stands in `signoff/pending` with its figure and cause.
+whole through sign-off (runs 21 to 24), without timing repair after routing. Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 618b886: `rtl/` and `macros/` have not
 changed since commit 25d2b17, and later changes to them will come as patches
@@ -28,7 +28,7 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -167.5 ps (func SS), hold -51.6 ps (func FF), routed without ECO | 21 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -167.5 ps (func SS), hold -51.6 ps (func FF), routed without ECO | 21, 24 |
 | clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -1,136.6 ps (func SS), hold -137.5 ps (func FF), routed without ECO | 22 |
 | copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 21, 22 |
 | first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 21, 22 |
@@ -40,7 +40,7 @@ Figures from the runs named, which are numbered as in the run table under
 | cells | about 50,000 placed | 70,901 (46,072 + 24,829) after the clock trees and routing | runs 21, 22 |
 | routing | no overflow, no DRC | 0 router violations at both levels; top drc 18 markers of M6.AUX.3 | runs 19 to 22 |
 | DRC, LVS | no class of error beyond a stock block's | `udp_copy` passes both; top stops at the partition's abstract | runs 21, 22 |
-| sign-off | SIGNOFF PASS at both levels | FAIL at both levels: timing, clocks and electrical before any ECO; the top's drc and lvs stop at the partition's abstract | runs 21, 23 |
+| sign-off | SIGNOFF PASS at both levels | FAIL at both levels: slack, clocks and electrical before any ECO (all else passes in `udp_copy`); the top's drc and lvs stop at the partition's abstract | runs 23, 24 |
 
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
