@@ -291,6 +291,8 @@ Own checks on the final netlists
      - pass: 4.4% of 70,901 instances
    * - summed drop
      - pass: VSS 2.08%, VDD 1.79%, VDD_TC 0.39% against 2.4% (run 23 with run 21)
+   * - UPF on the database
+     - fail: 252 clamps no longer take the partition's output on their data pin; the placed database passes, the post-tree one fails
    * - flat timing
      - fail in every mode and corner: setup -1,136.6 ps and hold -52.2 ps at SS (shift meets setup, +575.9 ps); the partition's registers 89.6 ps behind the top's at SS, 43.8 ps at TT, 18.8 ps at FF
 
@@ -299,6 +301,12 @@ output is unknown", while every output was 0 in both runs. Icarus 13 reads
 stale bits above the width of a concatenation passed to ``$isunknown``, so the
 bench now tests each control output alone. A clock-to-output delay on every
 flop model changed nothing, so the clock tree is not the cause.
+
+Timing repair in the top's clock-tree stage put buffers between the
+partition's output pins and their clamps, so always-on cells take the
+unpowered outputs before the clamps do. The four-state isolation simulation
+still passes, since the clamps hold their outputs, but the UPF check on the
+database fails. Those nets must be held dont_touch from placement on.
 
 In flat timing the partition's registers arrive 89.6 ps after the top's at SS,
 where the clock-tree stage estimated 4.8 ps. The copy-engine clock gate (ICGx1,
