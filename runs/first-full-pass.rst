@@ -148,8 +148,11 @@ not rebuild, and the first detailed-routing pass ended with 326,220 violations,
 so the run was stopped. A third try kept one free site on each side of every
 new or resized cell while they were legalized, and stopped with DRT-1231 on the
 same ``SE`` pin, so the blocked access does not come from an abutting new cell.
-The cause is not found yet, and the stage stands as in the second run: it
-repairs, but its routing stops on that pin.
+The stage now captures the router's messages, and on DRT-1231 removes the
+wires of the nets whose pins it names and routes again, up to three times, as
+an ECO on a routed block needed elsewhere. Its one run stopped at a wrong call
+of the capture before routing. The call was mended and tried on a stand-in
+command that raises the same message, not yet on the design.
 
 Whole sign-off runs (runs 21 and 22)
 ------------------------------------

@@ -108,7 +108,32 @@ puts $file "nets rerouted: $touched"
 utl::report "nets rerouted: $touched"
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc [file join $::reports eco_drc.rpt]
+# The router can stop with DRT-1231 on a pin of a net that was not touched, whose old wires then block its
+# access. The wires of each such net are removed and the routing is run again.
+set route_log [file join $::reports eco_route.log]
+set route [list detailed_route -output_drc [file join $::reports eco_drc.rpt]]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {tee -file $route_log -quiet $route} error]} {
+    break
+  }
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error $error
+  }
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    utl::report "rerouting [$net getName] for $pin"
+    puts $file "rerouted for an unreachable pin: [$net getName] ($pin)"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 connect_supplies
 save_stage eco
 close $file
