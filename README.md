@@ -14,7 +14,8 @@ level `flores_udp`.
 ![routed layout of flores_udp, M2 to M7](doc/flores_udp_routed.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run
-whole through sign-off (runs 21 to 24), without timing repair after routing. Every miss stands in `signoff/pending` with its figure and cause.
+whole through sign-off (runs 21 to 24), without timing repair after routing.
+Every miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 618b886: `rtl/` and `macros/` have not
 changed since commit 25d2b17, and later changes to them will come as patches
@@ -29,17 +30,18 @@ Figures from the runs named, which are numbered as in the run table under
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -167.5 ps (func SS), hold -51.6 ps (func FF), routed without ECO | 21, 24 |
-| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -1,136.6 ps (func SS), hold -137.5 ps (func FF), routed without ECO | 22 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -1,136.6 ps (func SS), hold -137.5 ps (func FF), routed without ECO; flat timing the same, with the partition's registers 89.6 ps behind the top's at SS | 22, 23 |
 | copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 21, 22 |
 | first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 21, 22 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs 21, 22 |
 | SLVT share | at most 35% of instances | 4.9% (`udp_copy`), 3.3% (top) after the clock tree | runs 17, 18 |
-| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2), 54.1% placed | run 13 |
+| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2), 54.1% placed, 57.6% after the trees and routing | runs 13, 23 |
 | IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.17%, top 1.91%; both levels added: VSS 2.08%, VDD 1.79%, VDD_TC 0.39% against 2.4% (estimates) | runs 21, 23 |
 | power | | 15.0 mW `udp_copy`, 77.8 mW top with it, peak workload (estimates) | runs 21, 23 |
 | cells | about 50,000 placed | 70,901 (46,072 + 24,829) after the clock trees and routing | runs 21, 22 |
 | routing | no overflow, no DRC | 0 router violations at both levels; top drc 18 markers of M6.AUX.3 | runs 19 to 22 |
-| DRC, LVS | no class of error beyond a stock block's | `udp_copy` passes both; top stops at the partition's abstract | runs 21, 22 |
+| DRC, LVS | no class of error beyond a stock block's | `udp_copy` passes both; top stops at the partition's abstract | runs 21 to 24 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush, MBIST with a planted fault, four-state isolation and reset pass; the UPF check fails on the top's database (252 clamp inputs buffered) | record First full pass |
 | sign-off | SIGNOFF PASS at both levels | FAIL at both levels: slack, clocks and electrical before any ECO (all else passes in `udp_copy`); the top's drc and lvs stop at the partition's abstract | runs 23, 24 |
 
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
