@@ -3,7 +3,7 @@ First full pass
 
 Both levels were rebuilt from a clean build folder at commit 618b886 and
 later, taken through the clock tree, routing and GDS, and run whole through
-sign-off (runs 17 to 22). The ECO stage did not finish, so the databases that
+sign-off (runs 17 to 24). The ECO stage did not finish, so the databases that
 sign-off read are the routed ones with fill, without timing repair after
 routing. Runs were on 15 cores, with ``udp_copy`` at eight threads and the top
 at six.
