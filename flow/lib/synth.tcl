@@ -17,6 +17,14 @@ foreach block $::blocks {
 read_slang {*}$options {*}$::env(RTL_FILES)
 hierarchy -check -top $::level
 
+# one BIST stage per macro collar
+# The stage flops of all collars share their inputs, and opt_merge would keep one set for the whole block.
+# Each set must sit beside its own macros, so the flops are kept.
+yosys proc
+set stage_flops {w:*bank*.bist_*_q %ci1 t:$*dff* %i}
+setattr -set keep 1 {*}$stage_flops
+select -assert-min 1 {*}$stage_flops
+
 synth -top $::level -flatten -run :fine
 opt -purge
 
