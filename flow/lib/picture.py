@@ -9,7 +9,13 @@ colors = {
     "flop": 0x3070c0,
     "clamp": 0xd02020,
     "pin": 0x202020,
+    "strap_VSS": 0x808080,
+    "strap_VDD": 0xc03030,
+    "strap_VDD_TC": 0x3050d0,
 }
+
+# straps are drawn hatched over the cells
+patterns = {"strap_VSS": 5, "strap_VDD": 9, "strap_VDD_TC": 9}
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -39,7 +45,7 @@ for kind, color in list(colors.items()) + [("die", 0x000000)]:
     node.source = f"{numbers[kind]}/0@1"
     node.fill_color = color
     node.frame_color = color if kind != "die" else 0x000000
-    node.dither_pattern = 1 if kind == "die" else 0
+    node.dither_pattern = 1 if kind == "die" else patterns.get(kind, 0)
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()

@@ -45,4 +45,23 @@ foreach port [$block getBTerms] {
     }
   }
 }
+
+# power straps on the top two layers, by rail
+foreach net [$block getNets] {
+  set rail [$net getName]
+  if {$rail ni {VDD VDD_TC VSS}} {
+    continue
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer in {M8 M9}} {
+        puts $out "strap_$rail\t[join [um $box] \t]"
+      }
+    }
+  }
+}
 close $out
