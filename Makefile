@@ -57,7 +57,7 @@ build/%/routed.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/route.tcl)
 
 build/%/eco.inputs: FORCE
-	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl)
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl)
 
 build/%/final.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/finish.tcl)
@@ -103,8 +103,16 @@ build/%/grt.odb: build/%/cts.odb build/%/grt.inputs
 build/%/routed.odb: build/%/grt.odb build/%/routed.inputs
 	$(call run_stage,route,$(OPENROAD_ROUTE))
 
+# The ECO's route keeps the untouched wires. Where the router cannot finish that way, the whole ECO placement is
+# routed again on its guides.
 build/%/eco.odb: build/%/routed.odb build/%/eco.inputs
-	$(call run_stage,eco,$(OPENROAD_ROUTE))
+	$(call run_stage,eco)
+	start=$$SECONDS; \
+	if ! LEVEL=$* $(OPENROAD_ROUTE) -log build/$*/logs/eco_route.log flow/lib/eco_route.tcl; then \
+	  echo "incremental eco route failed, the whole eco placement is routed again"; \
+	  LEVEL=$* ECO_ROUTE=whole $(OPENROAD_ROUTE) -log build/$*/logs/eco_route_whole.log flow/lib/eco_route.tcl; \
+	fi; \
+	echo "eco_route $$((SECONDS - start)) s" >> build/$*/logs/times.txt
 
 build/%/final.odb: build/%/eco.odb build/%/final.inputs $$(GDS_$$*)
 	$(call run_stage,finish)

@@ -86,50 +86,8 @@ set added_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts $file "cells added $added_cells, nets with changed pins $touched"
 utl::report "cells added $added_cells, nets with changed pins $touched"
 
-# The incremental route of udp_copy's first closure run stopped in the detailed router with guides that missed
-# pins (checkConnectivity break) and then signal 11, and earlier tries stopped with DRT-1231 on a wire that the
-# first route had cut at a window edge. So every signal wire is removed and the whole ECO placement is routed
-# again from a fresh global route, as in the route stage. ECO_ROUTE=incremental keeps the old wires instead.
-set route_log [file join $::reports eco_route.log]
-set route [list detailed_route -output_drc [file join $::reports eco_drc.rpt] -droute_end_iter 40 -verbose 1]
-set mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "whole"}]
-if {$touched == 0} {
-  global_route -end_incremental -allow_congestion
-} elseif {$mode eq "whole"} {
-  global_route -end_incremental -allow_congestion
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 50 -allow_congestion
-  {*}$route
-  puts $file "whole placement routed again"
-} else {
-  global_route -end_incremental -allow_congestion
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {tee -file $route_log -quiet $route} error]} {
-      puts $file "incremental route finished on try [expr {$attempt + 1}]"
-      break
-    }
-    set log [open $route_log]
-    set text [read $log]
-    close $log
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0 || $attempt >= 3} {
-      error $error
-    }
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts $file "rerouted for an unreachable pin: [$net getName] ($pin)"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-connect_supplies
-save_stage eco
+global_route -end_incremental -allow_congestion
+puts $file "eco placement saved for routing"
 close $file
+connect_supplies
+save_stage eco_placed
