@@ -51,12 +51,12 @@ proc report_figures {file label overflow} {
   return [list $setup $hold]
 }
 
-# incremental route of the nets that legalization moved
-# An incremental route gives no overflow figure of its own, so the stage ends with a whole global route.
+# Every repair runs inside an incremental routing window, so the router follows each new and moved cell. A
+# repair between two windows left nets that the router did not know, and legalization then stopped in its
+# callback (signal 11 in GlobalRouter::addDirtyNet).
 # The top's west strip is full from its south end to the top of the fill pins and empty above. With the default
 # reach of 27 um, 47 cells at its south end found no site (DPL-0036), so legalization may move cells 80 um.
 proc legalize_and_reroute {} {
-  global_route -start_incremental
   detailed_placement -max_displacement {30 80}
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
@@ -79,11 +79,13 @@ report_figures $summary "global route" [route_overflow $log $report]
 
 # electrical repair
 set before [llength [$block getInsts]]
+global_route -start_incremental
 repair_design
 legalize_and_reroute
 report_figures $summary "repair_design" -
 
 # setup, then hold with the kit's delay cells, as at the clock tree
+global_route -start_incremental
 repair_timing -setup -skip_pin_swap -repair_tns 100
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
@@ -96,6 +98,7 @@ lassign [report_figures $summary "repair_timing" -] setup hold
 # In udp_copy's first run the resizer left 12 setup endpoints at up to -46.9 ps and 2 hold endpoints on
 # scan inputs, for which it inserted no cell (RSZ-0064).
 if {$setup < -24.0 || $hold < 0.0} {
+  global_route -start_incremental
   repair_timing -setup -skip_pin_swap -repair_tns 100
   puts $summary "delay cells inserted by endpoint: [insert_hold_cells grt 1 1]"
   legalize_and_reroute
