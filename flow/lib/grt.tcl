@@ -7,9 +7,9 @@ load_stage cts
 set block [ord::get_db_block]
 
 # global routing overflow, read from the router's own congestion table
-# An incremental route prints no table, so its congestion report is summed instead. No table, no report and
-# no GRT-0115 warning is the router saying that nothing overflowed.
-proc route_overflow {log report} {
+# An incremental route prints no table. It warns (GRT-0115) when it ends with congestion, and then the figure is
+# unknown, which stops detailed routing as an overflow would.
+proc route_overflow {log} {
   set file [open $log]
   set text [read $file]
   close $file
@@ -17,18 +17,8 @@ proc route_overflow {log report} {
   if {[llength $totals] > 0} {
     return [lindex $totals end]
   }
-  if {[file exists $report]} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set sum 0
-    foreach {match value} [regexp -all -inline {overflow:(\d+)} $text] {
-      incr sum $value
-    }
-    return $sum
-  }
   if {[string first GRT-0115 $text] >= 0} {
-    utl::error FLW 20 "the router reported congestion in $log but wrote no figure"
+    return unknown
   }
   return 0
 }
@@ -58,7 +48,7 @@ proc report_figures {file label overflow} {
 # reach of 27 um, 47 cells at its south end found no site (DPL-0036), so legalization may move cells 80 um.
 proc legalize_and_reroute {} {
   detailed_placement -max_displacement {30 80}
-  global_route -end_incremental -allow_congestion
+  tee -file [file join $::reports grt_incremental.log] {global_route -end_incremental -allow_congestion}
   estimate_parasitics -global_routing
 }
 
@@ -75,7 +65,7 @@ set report [file join $::reports congestion.rpt]
 file delete $report
 tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion -verbose]
 estimate_parasitics -global_routing
-report_figures $summary "global route" [route_overflow $log $report]
+report_figures $summary "global route" [route_overflow $log]
 
 # electrical repair
 set before [llength [$block getInsts]]
@@ -108,13 +98,9 @@ puts $summary "cells added [expr {[llength [$block getInsts]] - $before}]"
 check_placement -verbose
 connect_supplies
 
-# whole global route of the repaired placement, whose overflow and guides detailed routing takes
-set log [file join $::reports grt_final.log]
-set report [file join $::reports congestion_final.rpt]
-file delete $report
-tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion]
-estimate_parasitics -global_routing
-set overflow [route_overflow $log $report]
+# The routes of the last incremental pass go to detailed routing. A whole global route here moved every net and
+# undid the repair (udp_copy: setup 0.1 ps and hold 1.6 ps after the second round, -90.4 ps and -70.9 ps after it).
+set overflow [route_overflow [file join $::reports grt_incremental.log]]
 lassign [report_figures $summary "final route" $overflow] setup hold
 
 # gate for detailed routing
