@@ -65,42 +65,63 @@ set report [file join $::reports congestion.rpt]
 file delete $report
 tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion -verbose]
 estimate_parasitics -global_routing
-report_figures $summary "global route" [route_overflow $log]
+set first_overflow [route_overflow $log]
+report_figures $summary "global route" $first_overflow
 
-# electrical repair
-set before [llength [$block getInsts]]
-global_route -start_incremental
-repair_design
-legalize_and_reroute
-report_figures $summary "repair_design" -
-
-# setup, then hold with the kit's delay cells, as at the clock tree
-global_route -start_incremental
-repair_timing -setup -skip_pin_swap -repair_tns 100
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -skip_pin_swap
-set_dont_use $delay_cells
-legalize_and_reroute
-lassign [report_figures $summary "repair_timing" -] setup hold
+set before [llength [$block getInsts]]
+if {$first_overflow == 0} {
+  # electrical repair
+  global_route -start_incremental
+  repair_design
+  legalize_and_reroute
+  report_figures $summary "repair_design" -
 
-# second round on the rerouted nets: setup again, and a delay cell at each endpoint still short of hold
-# In udp_copy's first run the resizer left 12 setup endpoints at up to -46.9 ps and 2 hold endpoints on
-# scan inputs, for which it inserted no cell (RSZ-0064).
-if {$setup < -24.0 || $hold < 0.0} {
+  # setup, then hold with the kit's delay cells, as at the clock tree
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -repair_tns 100
-  puts $summary "delay cells inserted by endpoint: [insert_hold_cells grt 1 1]"
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 5 -skip_pin_swap
+  set_dont_use $delay_cells
   legalize_and_reroute
-  lassign [report_figures $summary "second round" -] setup hold
+  lassign [report_figures $summary "repair_timing" -] setup hold
+
+  # second round on the rerouted nets: setup again, and a delay cell at each endpoint still short of hold
+  # In udp_copy's first run the resizer left 12 setup endpoints at up to -46.9 ps and 2 hold endpoints on
+  # scan inputs, for which it inserted no cell (RSZ-0064).
+  if {$setup < -24.0 || $hold < 0.0} {
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -repair_tns 100
+    puts $summary "delay cells inserted by endpoint: [insert_hold_cells grt 1 1]"
+    legalize_and_reroute
+    lassign [report_figures $summary "second round" -] setup hold
+  }
+
+  # The routes of the last incremental pass go to detailed routing. A whole global route here moved every net
+  # and undid the repair (udp_copy: setup 0.1 ps and hold 1.6 ps after the second round, -90.4 ps and -70.9 ps
+  # after it).
+  set overflow [route_overflow [file join $::reports grt_incremental.log]]
+} else {
+  # With congestion, the router reroutes every net that the resizer asks about through its maze stage, and
+  # repair_design of the top ran for over 40 minutes. So the repair reads the first route's parasitics, with
+  # estimates for the nets that it changes, and the placement is routed again as a whole.
+  repair_design
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 5 -skip_pin_swap
+  set_dont_use $delay_cells
+  puts $summary "delay cells inserted by endpoint: [insert_hold_cells grt 1 1]"
+  detailed_placement -max_displacement {30 80}
+  set log [file join $::reports grt_final.log]
+  set report [file join $::reports congestion_final.rpt]
+  file delete $report
+  tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion]
+  estimate_parasitics -global_routing
+  set overflow [route_overflow $log]
 }
 puts $summary "cells added [expr {[llength [$block getInsts]] - $before}]"
 check_placement -verbose
 connect_supplies
-
-# The routes of the last incremental pass go to detailed routing. A whole global route here moved every net and
-# undid the repair (udp_copy: setup 0.1 ps and hold 1.6 ps after the second round, -90.4 ps and -70.9 ps after it).
-set overflow [route_overflow [file join $::reports grt_incremental.log]]
 lassign [report_figures $summary "final route" $overflow] setup hold
 
 # gate for detailed routing
