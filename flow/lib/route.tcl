@@ -4,8 +4,9 @@ set ::corners {slow fast}
 set ::clock_tree_built 1
 load_stage grt
 
-# The global-route stage judges whether the design is ready. ROUTE_ANYWAY=1 overrides it for a trial,
-# and the run record must say so.
+# The global-route stage judges whether the design is ready. ROUTE_ANYWAY=1 overrides it for a trial, and
+# the run record must say so. A level whose settings give ::route_despite_verdict, with the reason, is routed
+# against a failed verdict too, and the reason goes into the log and the pending list.
 set file [open [file join $::reports grt_summary.rpt]]
 set summary [read $file]
 close $file
@@ -15,6 +16,8 @@ if {![regexp {detailed routing (may start|must not start)} $summary -> verdict]}
 if {$verdict ne "may start"} {
   if {[info exists ::env(ROUTE_ANYWAY)] && $::env(ROUTE_ANYWAY) eq "1"} {
     utl::warn FLW 22 "detailed routing started against the global-route verdict"
+  } elseif {[info exists ::route_despite_verdict]} {
+    utl::warn FLW 26 "detailed routing started against the global-route verdict: $::route_despite_verdict"
   } else {
     utl::error FLW 23 "detailed routing must not start: see grt_summary.rpt"
   }

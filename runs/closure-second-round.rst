@@ -1,0 +1,116 @@
+Closure, second round
+=====================
+
+This round rebuilt ``udp_copy`` from synthesis with a stage flop set in every
+BIST collar, and took the global-route stage from its first form to one that
+hands detailed routing a repaired database. Runs were on 15 cores, with
+routing at 12 threads and the other stages at 8 (trial runs at 4).
+
+BIST stage of every collar
+--------------------------
+
+The first round registered the BIST bus in every collar, but synthesis merged
+the stage flops of collars with the same inputs. In the top one set of 12
+flops drove all eight register-file banks again, and in ``udp_copy`` only
+``bist_select_q`` was kept per bank:
+
+.. code-block:: text
+
+   7 \regfile.bank.copy_a.bist_addr_q$_DFF_P_        (one set for eight banks)
+   1 \u_desc_table.u_bank_low.bist_select_q$_SDFF_PP0_  (the rest shared with u_bank_high)
+
+``opt_merge`` shares cells with equal inputs, and a ``keep`` on the signal
+keeps the wire only. Synthesis now sets ``keep`` on the flops that drive the
+collars' ``bist_*_q`` signals before the first optimization. The top has 84
+more flops (3,324) and every bank its own set; ``udp_copy`` has its two sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - flops before
+     - flops after
+     - cells after
+   * - ``flores_udp``
+     - 3,240
+     - 3,324
+     - 24,189
+   * - ``udp_copy``
+     - 7,403
+     - 7,414
+     - 41,087
+
+Global-route stage
+------------------
+
+Run 31 took the top's database of run 28 (post-tree, on run 25's partition
+views) through the stage as it was at the start of the round. The first route
+gave the same result as run 28:
+
+.. code-block:: text
+
+   global route     overflow 42, setup SS -920.3 ps (regfile.bank[0].copy_a.u_macro/raddr_in[3]), hold FF -400.8 ps (tap.trst_sync_n$_DFF_P_/SI), endpoints missing setup 118, hold 573
+
+The overflow lies over bank 2's copy A (x 145 to 156 um, y 80 to 117 um),
+all of it horizontal. Over a register-file macro only M6 runs east and west,
+and the M6 straps of the top's grid (0.288 um at a 2.16 um pitch, needed for
+the drop at the macros) take about a third of its tracks. The eastern wall
+carries the read and write data of banks 2 and 3 and the traffic between the
+pipe and the east strip. The run was stopped after 45 minutes in the first
+legalization after ``repair_design``.
+
+Run 32 rebuilt ``udp_copy`` from synthesis. Its global-route stage stopped in
+legalization after ``repair_timing`` with signal 11:
+
+.. code-block:: text
+
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   6# dpl::Opendp::updateDbInstLocations()
+
+The repair ran between two incremental routing windows, so the router did not
+know the nets that it added, and the legalization's callback reached one of
+them. Every repair now runs inside the window. Run again so, the stage gave:
+
+.. code-block:: text
+
+   global route     overflow 0, setup SS -46.0 ps (u_desc_table.u_bank_high.u_macro/wd_in[151]), hold FF -95.4 ps (u_desc_table.u_bank_low.u_macro/wd_in[164]), endpoints missing setup 129, hold 818
+   repair_design    overflow -, setup SS -24.1 ps (walk_data[245]$_SDFF_PP0_/D), hold FF -61.2 ps (u_start_address.stage1_carry[208]$_DFF_P_/SI), endpoints missing setup 128, hold 602
+   repair_timing    overflow -, setup SS -50.1 ps (u_desc_table.u_bank_high.u_macro/wd_in[10]), hold FF -40.2 ps (u_start_address.stage1_carry[193]$_DFF_P_/SI), endpoints missing setup 130, hold 1
+   delay cells inserted by endpoint: 1
+   second round     overflow -, setup SS 0.1 ps (u_desc_table.u_bank_high.u_macro/wd_in[28]), hold FF 1.6 ps (u_start_address.stage1_base[7]$_DFF_P_/D), endpoints missing setup 0, hold 0
+   cells added 1464
+   final route      overflow 0, setup SS -90.4 ps (u_desc_table.u_bank_high.u_macro/wd_in[34]), hold FF -70.9 ps (u_desc_table.u_bank_low.u_macro/wd_in[133]), endpoints missing setup 33, hold 400
+   detailed routing must not start
+
+The second round met both setup and hold on the incrementally rerouted nets.
+The whole global route at the end of the stage, there to give an overflow
+figure, routed every net afresh and undid the repair. The stage now hands the
+routes of its last incremental pass to detailed routing and takes the overflow
+from that pass (an incremental pass that warns of congestion counts as an
+overflow).
+
+In the top, the incremental window makes the resizer reroute each net that it
+asks about, and with congestion each reroute goes through the router's maze
+stage (a stack taken 30 minutes into a trial on run 28's database ended in
+``Resizer::resizeToTargetSlew``, ``EstimateParasitics::ensureWireParasitic``,
+``GlobalRouter::updateDirtyRoutes`` and ``FastRouteCore::mazeRouteMSMD``). Where
+the first route overflows, the stage therefore repairs on that route's
+parasitics, legalizes, and routes the whole placement again.
+
+A trial of the top placed at a target density of 0.50 instead of 0.60, routed
+before the clock tree, gave 2,241 overflow against run 28's 42 after the
+tree. The two are not comparable (no clock tree, no repair), so nothing was
+concluded from it, and the density stays at 0.60.
+
+ECO routing
+-----------
+
+The eco stage now ends after its repair and legalization and saves the
+placement (``eco_placed``). A session of its own routes it incrementally,
+keeping every untouched wire, and on DRT-1231 removes the named pin's net
+wires and tries again, up to four times. If that session fails, make routes
+the whole ECO placement again on the kept guides, without a fresh global
+route, whose moved nets undid the repair of run 29. A probe on run 25's
+database showed that the guides survive in the database and that an
+incremental route gives a new net its guides.
