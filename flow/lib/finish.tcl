@@ -30,6 +30,19 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $::platform/KLayout/asap7.lyt --output $lyt --reference-dir $::build \
   --lef-files $::tech_lef {*}$::cell_lefs {*}$::macro_lefs
 
+# Each level names its via cells after itself. pdngen names a via array by its base via and size only, so the
+# top and the partition each had a different VIA56_3_2_66_58, and the merge drew both boxes into every copy
+# (290 markers of M6.AUX.3 in the top). The prefix keeps VIA_, which the merge script selects by.
+set file [open $lyt]
+set text [read $file]
+close $file
+if {![regsub {</lefdef>} $text "<via-cellname-prefix>VIA_${::level}_</via-cellname-prefix>\n  </lefdef>" text]} {
+  utl::error FLW 30 "no lefdef section in $lyt"
+}
+set file [open $lyt w]
+puts -nonewline $file $text
+close $file
+
 # The kit ships no layout for its fake memories, so they stay empty cells.
 set gds_files {}
 foreach tag $::vt_tags {
