@@ -130,7 +130,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call finish_routed,$(level))))
 
 # One session a corner, so the fast view keeps its own clock-to-output.
-# The views come from the finished database; VIEW_STAGE=cts lets the top's tree start before the partition is routed.
+# The views come from the finished database; VIEW_STAGE=grt (or cts) lets the top start before the partition is routed.
 VIEW_STAGE ?= final
 export VIEW_STAGE
 build/udp_copy/views/udp_copy.lef: build/udp_copy/$(VIEW_STAGE).odb build/udp_copy/views.inputs

@@ -13,6 +13,8 @@ if {$stage ne "placed"} {
 load_stage $stage
 if {$stage in {routed eco final}} {
   extract_routed
+} elseif {$stage eq "grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
