@@ -102,11 +102,13 @@ if {$first_overflow == 0} {
   # after it).
   set overflow [route_overflow [file join $::reports grt_incremental.log]]
 } else {
-  # With congestion, the router reroutes every net that the resizer asks about through its maze stage, and
-  # repair_design of the top ran for over 40 minutes. So the repair reads the first route's parasitics, with
-  # estimates for the nets that it changes, and the placement is routed again as a whole.
+  # With congestion, the router reroutes every net that the resizer changes through its maze stage, and
+  # repair_design of the top ran for over 40 minutes in a window. So the repair reads the first route's
+  # parasitics, and the placement is routed again as a whole. Hold repair, which changes hundreds of nets one
+  # at a time, still made the router run on each and took over 40 minutes, so it reads placement parasitics.
   repair_design
   repair_timing -setup -skip_pin_swap -repair_tns 100
+  estimate_parasitics -placement
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 5 -skip_pin_swap
   set_dont_use $delay_cells
