@@ -70,7 +70,8 @@ legalization after ``repair_timing`` with signal 11:
 
 The repair ran between two incremental routing windows, so the router did not
 know the nets that it added, and the legalization's callback reached one of
-them. Every repair now runs inside the window. Run again so, the stage gave:
+them. Every repair now runs inside the window. Run so (run 33), the stage
+gave:
 
 .. code-block:: text
 
@@ -88,20 +89,79 @@ The whole global route at the end of the stage, there to give an overflow
 figure, routed every net afresh and undid the repair. The stage now hands the
 routes of its last incremental pass to detailed routing and takes the overflow
 from that pass (an incremental pass that warns of congestion counts as an
-overflow).
+overflow). Run 34 gave the same figures up to the second round, with the
+verdict that detailed routing may start (overflow 0, setup 0.1 ps, hold
+1.6 ps, 1,464 cells added).
 
 In the top, the incremental window makes the resizer reroute each net that it
 asks about, and with congestion each reroute goes through the router's maze
-stage (a stack taken 30 minutes into a trial on run 28's database ended in
+stage (a stack taken 30 minutes into run 36, a trial of the windowed stage on
+run 28's database, ended in
 ``Resizer::resizeToTargetSlew``, ``EstimateParasitics::ensureWireParasitic``,
 ``GlobalRouter::updateDirtyRoutes`` and ``FastRouteCore::mazeRouteMSMD``). Where
 the first route overflows, the stage therefore repairs on that route's
 parasitics, legalizes, and routes the whole placement again.
 
+Repair outside the windows was no cure by itself (run 37, a trial on the
+same database): each delay cell that hold repair inserted made the router
+run again (``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``,
+``GlobalRouter::updateDirtyRoutes``), and hold repair had not ended after 40
+minutes. With overflow, hold repair now reads placement parasitics.
+
 A trial of the top placed at a target density of 0.50 instead of 0.60, routed
-before the clock tree, gave 2,241 overflow against run 28's 42 after the
-tree. The two are not comparable (no clock tree, no repair), so nothing was
+before the clock tree (run 35), gave 2,241 overflow against run 28's 42 after
+the tree. The two are not comparable (no clock tree, no repair), so nothing was
 concluded from it, and the density stays at 0.60.
+
+Top level on the new partition (run 38)
+---------------------------------------
+
+Run 38 rebuilt the top from synthesis on views written from run 34's
+global-route database (``VIEW_STAGE=grt``, global-route parasitics), so that
+the top could start while the partition was routed. The floorplan holds
+54.2% (the cells grew with the collar flops), the clock tree needed 923 hold
+cells and put the partition's registers 12.6 ps ahead of the top's. The
+global-route stage gave:
+
+.. code-block:: text
+
+   global route     overflow 39, setup SS -1079.3 ps (alu.b[43]$_DFF_P_/D), hold FF -30.2 ps (arbiter.g_walker[2].u_queue.tail_data[76]$_DFFE_PP_/D), endpoints missing setup 135, hold 210
+   cells added 142
+   final route      overflow unknown, setup SS -650.0 ps (alu.b[60]$_DFF_P_/D), hold FF -33.4 ps (arbiter.g_walker[2].u_queue.tail_data[76]$_DFFE_PP_/D), endpoints missing setup 104, hold 288
+   detailed routing must not start
+
+The overflow of the whole route after repair is unknown because that route
+ran without ``-verbose`` and printed no table, only GRT-0115. The worst path is
+a bank select of the issue stage through a chain of repair buffers that
+circles the die:
+
+.. code-block:: text
+
+   place2154  (167.2, 99.1)   wire3245  (221.4, 77.8)   wire3244  (220.0, 20.0)
+   wire3243   (137.5, 78.0)   wire3242  (2.6, 1.4)      wire3241  (1.2, 57.5)
+   place2152  (59.5, 88.6)    795 ps on the wire from wire3242 to wire3241
+
+``issue.r_bank_b[0]`` sits in bank 2's channel and drives the read-data
+selection in both groups of banks, so its net must cross the walls of
+macros. With the walls full, the global route took it round the partition
+through the east and west strips, and ``repair_design`` buffered the detour
+as routed. The legalization after the repair also moved cells up to 77.1 um.
+Detailed routing was started against the verdict, as the top's settings allow,
+and stopped, since it could only reproduce the detour.
+
+Two trials of the first route on run 38's post-tree database looked for a
+router setting that keeps such nets straight (runs 39 and 40). The
+``-use_cugr`` router finished in about five minutes with 20,910 wire overflow
+(worst setup -773.9 ps, at ``regfile.bank[3].copy_a.bist_fail``), so it does
+not help here. ``-critical_nets_percentage 10`` gave exactly the default
+result (overflow 39, setup -1,079.3 ps), so it changed nothing without timing
+data in the router.
+
+What the top needs next is more horizontal capacity across the walls or fewer
+nets that must cross them: the bank-select and read-data nets of the two
+groups, and the traffic between the pipe and the east strip. That is a change
+of the floorplan or of where the read-data selection sits, to be judged at
+global route before any detailed route.
 
 ECO routing
 -----------

@@ -322,3 +322,103 @@ column.
      - 0 beyond stock
      - 7,214
      - Closure, first round
+   * - 31
+     - ``flores_udp``
+     - global route of run 28, stage in its first form; stopped in repair
+     - -920.3
+     -
+     - -400.8 FF
+     - 42
+     -
+     -
+     - Closure, second round
+   * - 32
+     - ``udp_copy``
+     - synthesis with a stage in every collar to global route; signal 11 in legalization
+     - -46.0
+     -
+     - -95.4 FF
+     - 0
+     -
+     -
+     - Closure, second round
+   * - 33
+     - ``udp_copy``
+     - global route with repair in windows; verdict failed after a whole route
+     - -90.4
+     -
+     - -70.9 FF
+     - 0
+     -
+     -
+     - Closure, second round
+   * - 34
+     - ``udp_copy``
+     - global route (0.1 ps, hold 1.6 ps), detailed route, eco, GDS
+     - -47.0 routed
+     -
+     - +0.7 FF routed
+     - 0
+     - 0
+     -
+     - Closure, second round
+   * - 35
+     - ``flores_udp``
+     - trial: placement at density 0.50, global route before the tree
+     -
+     -
+     -
+     - 2,241
+     -
+     -
+     - Closure, second round
+   * - 36
+     - ``flores_udp``
+     - trial: run 28's database, repair in windows; stopped in repair
+     -
+     -
+     -
+     - 42
+     -
+     -
+     - Closure, second round
+   * - 37
+     - ``flores_udp``
+     - trial: run 28's database, repair outside windows; stopped in hold repair
+     -
+     -
+     -
+     - 42
+     -
+     -
+     - Closure, second round
+   * - 38
+     - ``flores_udp``
+     - synthesis to global route on run 34's global-route views; routing stopped
+     - -650.0
+     -
+     - -33.4 FF
+     - 39 (first route)
+     -
+     -
+     - Closure, second round
+   * - 39
+     - ``flores_udp``
+     - trial: first route of run 38 with the CUGR router
+     - -773.9
+     -
+     - -30.6 FF
+     - 20,910
+     -
+     -
+     - Closure, second round
+   * - 40
+     - ``flores_udp``
+     - trial: first route of run 38 with 10% critical nets
+     - -1079.3
+     -
+     - -30.2 FF
+     - 39
+     -
+     -
+     - Closure, second round

@@ -50,6 +50,6 @@ for kind, color in list(colors.items()) + [("die", 0x000000)]:
 view.max_hier()
 view.zoom_fit()
 
-width = 1600
+width = int(globals().get("width", 1600))
 height = int(width * die.height() / die.width()) + 1
 view.save_image_with_options(image, width, height, 0, 1, 0, die.enlarged(1.0, 1.0), False)

@@ -93,16 +93,14 @@ Each level goes through synthesis, floorplan, power grid, placement, clock
 tree, global routing with repair (`grt`), detailed routing, the eco stage and
 finishing. Detailed routing starts only when the global-route stage reports no
 overflow, setup within 24 ps at SS and no hold miss at FF
-(`build/LEVEL/reports/grt_summary.rpt`). The top's floorplan, placement and
-clock tree read the partition's LEF and Liberty written from its finished
-database, so make builds the partition to the end first.
-
-The eco stage's whole reroute undid its own repair on `udp_copy` (run 29), so
-the partition database of run 30 was finished straight from routing, as
-`make finish-routed-udp_copy` does. Run 25 routed against a failed
-global-route verdict (`ROUTE_ANYWAY=1`), with the global-route stage as of
-commit 58c2d2b; the stage has changed since, so make would rebuild the
-partition from that stage.
+(`build/LEVEL/reports/grt_summary.rpt`), or where a level's settings give the
+reason to route against that verdict (the top does, for its overflow over
+bank 2's copy A, and the miss stays in `signoff/pending`). The eco stage
+repairs on the routed parasitics and routes its changes incrementally, and
+where the router cannot finish that way it routes the whole ECO placement
+again on the kept guides. The top's floorplan, placement and clock tree read
+the partition's LEF and Liberty written from its finished database, so make
+builds the partition to the end first.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the flow of `udp_copy` through global placement with its checks,
