@@ -174,3 +174,109 @@ the whole ECO placement again on the kept guides, without a fresh global
 route, whose moved nets undid the repair of run 29. A probe on run 25's
 database showed that the guides survive in the database and that an
 incremental route gives a new net its guides.
+
+``udp_copy`` from synthesis to sign-off (runs 34 and 41)
+---------------------------------------------------------
+
+Detailed routing of run 34 took 50 minutes at 12 threads (26,805 violations
+after the first pass, 0 after the last). On the routed database the eco stage
+read setup -47.0 ps at SS (``u_bank_low`` write data) and hold +0.7 ps at FF,
+added 174 cells and changed the pins of 459 nets. Its incremental route, the
+first from a saved ECO placement, went wrong at once:
+
+.. code-block:: text
+
+   Completing 70% with 1361690 violations.
+   Completing 80% with 1868458 violations.
+
+It was stopped there, and the stage's fallback routed the whole ECO placement
+again on the kept guides (21,517 violations after the first pass, 0 after the
+last, 64 minutes). Why the incremental route read the routed database so
+differently from the probe on run 21's copy, which routed clean from 10,733
+violations, was not found.
+
+Run 41 signs off the finished ECO database with ``--record``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.098946 ns (at least 0), fill_data[5] to u_desc_table.u_bank_high.u_macro/wd_in[5]; 36 of 15377 endpoints miss, by 1.37 ns in all
+   fail hold/func/FF: -0.012464 ns (at least 0), base[29]$_DFF_P_/QN to u_start_address.stage1_base[29]$_DFF_P_/D; 2 of 15377 endpoints miss, by 0.0195 ns in all
+   fail slew/func/SS: 85 pins over; worst _70041_/B 0.6104 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.066231 ns (at most 0.0588), u_start_address.stage1_stride[35]$_DFF_P_/CLK at 0.4027, mean 0.3364; 1 of 3675 port registers over
+   fail slew/func/TT: 149.37 ps (at most 60), u_desc_table.u_bank_high.bist_addr_q[4]$_DFF_P_/CLK; 1 of 7414 pins over
+   SIGNOFF FAIL udp_copy (not signed off): 24 passed; failed: clocks; open: slack, electrical
+
+The worst setup path is the fill port's data through four HB4 delay cells
+(375 ps, inserted for hold at the fast corner) and a BUFx3 driving 45.7 fF
+into the high macro's write data:
+
+.. code-block:: text
+
+     1    1.7340    0.0414    0.0885    0.9259 v hold7007/Y (HB4xp67_ASAP7_75t_L)
+     1    0.9228    0.0305    0.0874    1.0133 v hold3186/Y (HB4xp67_ASAP7_75t_L)
+     1    1.8421    0.0431    0.0930    1.1062 v hold7008/Y (HB4xp67_ASAP7_75t_L)
+     3    2.8673    0.0554    0.1057    1.2120 v hold3115/Y (HB4xp67_ASAP7_75t_L)
+     1   45.6585    0.1018    0.0328    1.3734 v wire8130/Y (BUFx3_ASAP7_75t_SL)
+                    0.3711    0.1653    1.5388 v u_desc_table.u_bank_high.u_macro/wd_in[5] (fakeram7_64x256)
+
+The fill data arrive 470 ps after the mean register clock and may change at
+that clock at the fast corner, and the macro needs 50 ps of hold, so each bit
+carries delay cells that its setup path cannot afford. This is the class for
+the next round: the hold that the fill port's data need at the macro against
+the setup they need, with the clock of the high macro and the bypass
+placement as the levers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30
+     - run 41
+   * - setup, func SS
+     - -63.9 ps, 197 endpoints
+     - -98.9 ps, 36 endpoints, TNS -1.37 ns
+   * - hold, func FF
+     - -28.2 ps, 25 endpoints
+     - -12.5 ps, 2 endpoints
+   * - slew over 320 ps, SS
+     - 178 pins
+     - 85 pins
+   * - port-register skew, SS
+     - 55.0 ps (passes)
+     - 66.2 ps on one register (fails)
+   * - clock-pin slew, TT
+     - 48.1 ps (passes)
+     - 149 ps on one pin (fails)
+   * - drop, VDD_TC and VSS
+     - 0.10%, 0.10%
+     - 0.09%, 0.10% (estimates)
+   * - power
+     - 15.1 mW
+     - 15.1 mW (estimate)
+   * - wire
+     - 381,058 um
+     - 384,200 um
+   * - cell area
+     - 7,214 um2
+     - 7,299 um2
+
+DRC, LVS, equivalence, the bench on the netlist, coverage, mutants (27 of 30
+caught, survivors 1, 4 and 11, and 97 among the control mutants), IR and
+the rest pass. The own checks were run on
+this round's netlists: scan flush of ``udp_copy`` (20 chains, 7,414 cells,
+longest 371) and its four-state reset pass on the final netlist of run 34;
+MBIST of all ten macros with the planted faults passes on that netlist with
+the top's netlist written from run 38's global-route database; four-state
+isolation (1,001 traffic cycles) passes on that top netlist; and the UPF check
+passes on run 38's global-route database. None of these is the final top
+netlist, which does not exist yet.
+
+Make bookkeeping
+----------------
+
+The last change to the global-route stage (hold repair on placement
+parasitics where the first route overflows) came after run 34's global route,
+on a branch that ``udp_copy`` does not take. The stamp of that stage was
+renewed and the later stages' results touched in order, so that make keeps
+run 34's database. A clean build runs the stage as committed.
+

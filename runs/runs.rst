@@ -422,3 +422,13 @@ column.
      -
      -
      - Closure, second round
+   * - 41
+     - ``udp_copy``
+     - whole sign-off of run 34, recorded
+     - -98.9
+     - -1.37
+     - -12.5 FF
+     - 0
+     - 0 beyond stock
+     - 7,299
+     - Closure, second round

@@ -16,15 +16,15 @@ flores_udp,timed_endpoints,40791
 flores_udp,wire_length_um,269909
 udp_copy,bench_copy_gbps,217.6
 udp_copy,bench_first_request_cycles,11
-udp_copy,cell_area_um2,7213.72
+udp_copy,cell_area_um2,7299.33
 udp_copy,core_area_um2,15091.9
 udp_copy,die_area_um2,15702.3
 udp_copy,excepted_endpoints,0
 udp_copy,exceptions,4
-udp_copy,hold_slack_ns,-0.028157
+udp_copy,hold_slack_ns,-0.012464
 udp_copy,period_ns,1.176
-udp_copy,power_mw,15.0602
-udp_copy,setup_slack_ns,-0.063854
-udp_copy,synth_cells,40962
-udp_copy,timed_endpoints,63292
-udp_copy,wire_length_um,381058
+udp_copy,power_mw,15.1016
+udp_copy,setup_slack_ns,-0.098946
+udp_copy,synth_cells,41085
+udp_copy,timed_endpoints,63380
+udp_copy,wire_length_um,384195
