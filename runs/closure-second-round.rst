@@ -274,9 +274,10 @@ netlist, which does not exist yet.
 Make bookkeeping
 ----------------
 
-The last change to the global-route stage (hold repair on placement
-parasitics where the first route overflows) came after run 34's global route,
-on a branch that ``udp_copy`` does not take. The stamp of that stage was
+The last two changes to the global-route stage (hold repair on placement
+parasitics where the first route overflows, and the congestion table of the
+whole route on that branch, whose figure run 38 lacked) came after run 34's
+global route, on a branch that ``udp_copy`` does not take. The stamp of that stage was
 renewed and the later stages' results touched in order, so that make keeps
 run 34's database. A clean build runs the stage as committed.
 

@@ -117,7 +117,7 @@ if {$first_overflow == 0} {
   set log [file join $::reports grt_final.log]
   set report [file join $::reports congestion_final.rpt]
   file delete $report
-  tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion]
+  tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion -verbose]
   estimate_parasitics -global_routing
   set overflow [route_overflow $log]
 }
