@@ -115,7 +115,10 @@ repairs on the routed parasitics and routes its changes incrementally, and
 where the router cannot finish that way it routes the whole ECO placement
 again on the kept guides. The top's floorplan, placement and clock tree read
 the partition's LEF and Liberty written from its finished database, so make
-builds the partition to the end first.
+builds the partition to the end first. For a trial of the top while the
+partition is still routed, `VIEW_STAGE=grt` writes those views from the
+partition's global-route database instead (run 38 did so); make rebuilds the
+top once the finished views are newer.
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the flow of `udp_copy` through global placement with its checks,
