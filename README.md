@@ -56,9 +56,9 @@ Figures from the runs named, which are numbered as in the run table under
 | test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | `udp_copy` final netlist: scan flush and four-state reset pass; with the top's global-route netlist: MBIST with planted faults in a register-file and a descriptor macro, and four-state isolation with every always-on flop loaded by scan, pass; UPF check passes on the top's global-route database; no final top netlist yet | 34, 38 |
 | sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: clocks, with slack and electrical open (run 41); top FAIL (runs 22, 23) | 41, 23 |
 
-The `udp_copy` figures come from commit 53da554 and later (runs 34 and 41),
-the top's from commit 53da554 (run 38) and from the first full pass at commit
-618b886 and later (runs 22 and 23).
+The `udp_copy` figures come from the flow at commit 9de955a (runs 34 and
+41), the top's from commit 9ec16f1 (run 38) and from the first full pass at
+commit 618b886 and later (runs 22 and 23).
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
