@@ -145,7 +145,10 @@ Test access
 Scan uses the 30 ``scan_in`` and ``scan_out`` pins. Chains 0 to 9 are
 always-on and chains 10 to 29 lie in ``udp_copy``. The scan flops have an
 inverting output, and the chain order and inversion are written with the
-netlist (``build/LEVEL/scan_chains.txt``). With ``test_mode`` high the TAP
+netlist (``build/LEVEL/scan_chains.txt``). The TAP's falling-edge TDO flop
+sits inside one always-on chain, never at its end. It takes the bit of the
+flop before it half a cycle later, so it adds no shift cycle, and a chain's
+length in shifts is its number of rising-edge flops. With ``test_mode`` high the TAP
 flops are clocked from ``clk`` and isolation is forced off, so the copy-engine
 chains leave through the clamps. MBIST is run through the TAP (interface
 manual, section Test access port). The descriptor macros are tested only with

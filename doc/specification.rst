@@ -535,7 +535,10 @@ Test
 ----
 
 Full scan uses mux-D scan flops in chains that stay in one power domain, at
-most 400 flops each. Clock gates are ICG cells behind ``udp_clock_gate``, with
+most 400 flops each, stitched by location. The TAP's TDO flop is the only
+falling-edge flop. It stays inside its chain, where it takes the bit of the
+flop before it half a cycle later and adds no shift cycle, and never ends a
+chain, where it would leave half a cycle to ``scan_out``. Clock gates are ICG cells behind ``udp_clock_gate``, with
 the test enable on ``scan_en``. The MBIST controller runs on ``clk`` and drives
 every collar over one broadcast bus. Each collar registers the bus beside its
 macro, owns the macro's pins while its registered BIST select is on, writes

@@ -8,7 +8,7 @@ import subprocess
 from pathlib import Path
 
 import sim_common as common
-from check_scan import check_members, read_chains
+from check_scan import check_members, read_chains, shift_positions
 
 ALWAYS_ON_CHAINS = 10
 SEED = 5
@@ -38,13 +38,13 @@ def rtl_name(name):
 def scan_pattern(chains):
     """Bits for scan_in[9:0] at each shift, and the output pin value that each cell then holds."""
     generator = random.Random(SEED)
-    shifts = max(len(members) for members in chains.values())
+    shifts = max(shift_positions(members)[1] for members in chains.values())
     bits = {chain: [generator.getrandbits(1) for _ in range(shifts)] for chain in chains}
     expected = {}
     found = set()
     for chain, members in chains.items():
         parity = 0
-        for position, (name, pin) in enumerate(members):
+        for position, (name, pin) in zip(shift_positions(members)[0], members):
             parity ^= pin == "QN"
             step = shifts - 1 - position
             if rtl_name(name) in PINNED:

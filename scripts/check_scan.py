@@ -32,6 +32,28 @@ def read_chains(path):
     return chains
 
 
+# synthesis names a flop after its cell type, whose first polarity letter is the clock edge
+FALLING = re.compile(r"\$_[A-Z]*DFF[A-Z]*_N")
+
+
+def shift_positions(members):
+    """The shift at which each cell holds a bit, and the chain's length in shifts.
+
+    A falling-edge flop takes the bit of the flop before it half a cycle later, so it adds no shift.
+    """
+    positions = []
+    position = -1
+    for index, (name, _) in enumerate(members):
+        if FALLING.search(name):
+            if index == 0 or index == len(members) - 1:
+                raise common.CheckFailed(f"falling-edge flop {name} ends its chain, where its half cycle is not modelled")
+            positions.append(position)
+        else:
+            position += 1
+            positions.append(position)
+    return positions, position + 1
+
+
 def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name
 
@@ -41,10 +63,11 @@ def chain_include(chains, out):
     for chain in range(len(chains)):
         scope, members = chains[chain]
         parity = 0
-        for position, (name, pin) in enumerate(members):
+        positions, length = shift_positions(members)
+        for position, (name, pin) in zip(positions, members):
             parity ^= pin == "QN"
             cells.append((chain, position, parity, common.pin_path(scope, escaped(name), pin), name))
-        lengths.append(len(members))
+        lengths.append(length)
         inverts.append(parity)
     ordered = list(reversed(cells))
     text = [

@@ -14,13 +14,12 @@ set_input_delay {*}$core_arrival -min 0 [get_ports {test_mode scan_en}]
 # It stays free as the select of the test clock mux, so the TAP flops are still timed on both clocks.
 set_false_path -from [get_ports test_mode]
 
-# The chain ends carry data only in shift, and scan_en changes only between shift and capture with the clock
+# The chain heads take data only in shift, and scan_en changes only between shift and capture with the clock
 # at the shift rate. The 10 ns shift period is more than eight core cycles, so eight are allowed for setup.
-# Hold stays on the launch edge, so these paths still get hold repair.
+# Hold stays on the launch edge, so these paths still get hold repair. The chain ends keep the single cycle
+# that the functional, capture and MBIST modes time them at, so that the flow repairs them too.
 set_multicycle_path -setup 8 -from [get_ports {scan_in* scan_en}]
 set_multicycle_path -hold 7 -from [get_ports {scan_in* scan_en}]
-set_multicycle_path -setup 8 -to [get_ports scan_out*]
-set_multicycle_path -hold 7 -to [get_ports scan_out*]
 
 # Scan reaches the TAP flops only with test_mode set, which clocks them from clk. Toward tck the clock
 # crossing bound would time these paths at one core cycle, so they are cut there.

@@ -123,26 +123,27 @@ proc scan_stitch {} {
       lappend members [lindex $item 0]
     }
 
-    # A falling-edge flop goes last, where it takes the bit half a cycle after its neighbour without a lockup latch.
-    set rising {}
-    set falling {}
+    # A falling-edge flop takes its neighbour's bit half a cycle later and adds no shift cycle. It keeps its place
+    # by location, but not the chain's end, where only half a cycle would be left for scan_out (run 47).
+    set falling 0
     foreach inst $members {
       if {[is_falling_edge [$inst getName]]} {
-        lappend falling $inst
-      } else {
-        lappend rising $inst
+        incr falling
       }
     }
-    if {[llength $falling] > 1} {
-      utl::error FLW 5 "scan: chain $chain holds [llength $falling] falling-edge flops"
+    if {$falling > 1} {
+      utl::error FLW 5 "scan: chain $chain holds $falling falling-edge flops"
     }
-    set members [concat $rising $falling]
+    if {[llength $members] > 1 && [is_falling_edge [[lindex $members end] getName]]} {
+      set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+    }
 
     # a synchronizer's first stage must not drive scan_out
     set last [expr {[llength $members] - 1}]
     if {$last > 0 && [is_sync_first [[lindex $members end] getName]]} {
       for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        if {![is_sync_first [[lindex $members $index] getName]]} {
+        set name [[lindex $members $index] getName]
+        if {![is_sync_first $name] && ![is_falling_edge $name]} {
           set other [lindex $members $index]
           lset members $index [lindex $members end]
           lset members end $other

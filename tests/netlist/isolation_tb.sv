@@ -261,6 +261,7 @@ module isolation_tb;
       #5 clk = 1'b1;
       #5 clk = 1'b0;
     end
+    #1;
 
     for (int i = 0; i < FLOPS; i++) begin
       if (always_on_flops[i] === loaded_value[i]) begin

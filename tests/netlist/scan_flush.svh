@@ -133,7 +133,9 @@
 
     // scan_in changes on the falling edge, half a shift period from the sampling edge
     for (int n = 0; n < SHIFTS; n++) begin
+      // a falling-edge flop takes its bit at this edge, so the cells are read a little after it
       if (n == LONGEST) begin
+        #1;
         check_cells(n);
       end
       check_outputs(n);
