@@ -48,7 +48,7 @@ build/%/placed.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/place.tcl)
 
 build/%/cts.inputs: FORCE
-	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/cts.tcl)
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/cts.tcl flow/lib/clock_buffers.tcl)
 
 build/%/grt.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/grt.tcl flow/lib/hold_cells.tcl)
@@ -57,7 +57,7 @@ build/%/routed.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/route.tcl)
 
 build/%/eco.inputs: FORCE
-	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl)
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl flow/lib/clock_buffers.tcl flow/lib/port_buffers.tcl)
 
 build/%/final.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/finish.tcl)
@@ -105,9 +105,10 @@ build/%/routed.odb: build/%/grt.odb build/%/routed.inputs
 
 # The ECO's route keeps the untouched wires. Where the router cannot finish that way, the whole ECO placement is
 # routed again on its guides.
-# The top starts with the whole route. On udp_copy (run 34) the incremental route laid every net again over the
-# kept wires and stood at 1.87 million violations after 80% of its first pass, while the whole route was clean.
+# Both levels start with the whole route. On udp_copy (run 34) the incremental route laid every net again over
+# the kept wires and stood at 1.87 million violations after 80% of its first pass, while the whole route was clean.
 ECO_ROUTE_flores_udp := whole
+ECO_ROUTE_udp_copy := whole
 build/%/eco.odb: build/%/routed.odb build/%/eco.inputs
 	$(call run_stage,eco)
 	start=$$SECONDS; \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_buffers.tcl]
 
 set ::corners {slow fast}
 load_stage placed
@@ -110,8 +111,14 @@ proc flop_mean {} {
   }
   return [expr {$sum / $count}]
 }
-set mean_arrival [flop_mean]
 set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
+
+# Around a partition the tree's wires detour while the builder counts them straight, so whole branches come
+# out late. Those more than 40 ps after the mean are hung higher up the tree.
+if {[llength $::blocks] > 0} {
+  hang_late_branches $port_net 40
+}
+set mean_arrival [flop_mean]
 
 # nets of the ungated branch that drive clock buffers or flops
 set taps {}
@@ -220,7 +227,9 @@ foreach entry $hung {
 }
 # A partition's registers can sit further behind its pin than the top's tree reaches even from the clock
 # port. The top's whole tree is then pushed back by a chain of buffers at its root, one at a time, until
-# the mean arrival of the top's flops meets the partition's.
+# the partition's registers are as close to the top's as a buffer allows. Stopping within 10 ps of them left
+# the step at 17.8 ps in flat timing at SS (run 47), against 15 ps, and stopping only once they were ahead
+# left them 23.1 ps ahead (run 52).
 foreach entry $hung {
   lassign $entry moved iterms latency
   if {$moved eq $iterms} {
@@ -239,7 +248,7 @@ foreach entry $hung {
   set core [$block getCoreArea]
   set index 0
   set head NULL
-  while {$late > 10 && $index < 16} {
+  while {$late > 0 && $index < 16} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_root_$index]
     set net [odb::dbNet_create $block clknet_root_$index]
     $net setSigType CLOCK
@@ -258,11 +267,34 @@ foreach entry $hung {
     set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     $buffer setLocation $x [expr {[$core yMax] - ($index + 1) * $height}]
     $buffer setPlacementStatus PLACED
+    set previous $head
     set head $buffer
     incr index
     estimate_parasitics -placement
     set mean_arrival [flop_mean]
+    set before $late
     set late [expr {[get_property $pin arrival_max_rise] + $latency - $mean_arrival}]
+
+    # a buffer that leaves the partition further ahead than it was behind is taken out again
+    if {$late < 0 && -$late > $before} {
+      if {$previous eq "NULL"} {
+        foreach load $root_loads {
+          $load disconnect
+          $load connect $port_net
+        }
+      } else {
+        [$previous findITerm A] disconnect
+        [$previous findITerm A] connect $port_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set head $previous
+      incr index -1
+      estimate_parasitics -placement
+      set mean_arrival [flop_mean]
+      set late [expr {[get_property $pin arrival_max_rise] + $latency - $mean_arrival}]
+      break
+    }
   }
   utl::report [format "root delay of %d buffers: flop mean %.1f ps, partition pin %.1f ps, its registers %.1f ps late" \
     $index $mean_arrival [get_property $pin arrival_max_rise] $late]

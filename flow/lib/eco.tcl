@@ -1,10 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
+source [file join [file dirname [info script]] clock_buffers.tcl]
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
-load_stage routed
+
+# The port budgets' reference register is chosen when the SDC is read, so the SDC follows the routed parasitics.
+# Read on ideal wires, it chose a register 46 ps from the mean arrival at FF in the top (run 47), and the repair
+# then saw every input 62 ps later at FF than sign-off did.
+read_kit
+read_db [file join $::build routed.odb]
+extract_routed
+read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
@@ -31,8 +39,56 @@ proc worst {delay corner} {
   return [format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
+# A net whose far end still sees a slow edge after repair_design gets a buffer halfway to its loads. The
+# repair's own wire buffers stood beside their drivers, 14 um along wires of 100 um, and the whole reroute
+# left 85 pins of udp_copy over the 320 ps limit, the worst at 663 ps (run 50).
+proc buffer_long_wires {limit_ps prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_max_transition $limit_ps [current_design]
+  set report [with_output_to_variable text {report_check_types -max_slew -violators}]
+  set nets {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net ne "" && [lsearch -exact $nets [get_full_name $net]] < 0} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  set index 0
+  foreach name $nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign $driver driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $name -load_pins $loads -location [list $x $y] \
+      -buffer_name ${prefix}_long_$index -net_name ${prefix}_long_net_$index
+    incr index
+  }
+  utl::report "long wires given a buffer halfway: $index"
+  return $index
+}
+
 # repair on routed parasitics
-extract_routed
 set before_pins [net_pins]
 set cells_before [llength [$block getInsts]]
 set old_masters [dict create]
@@ -44,15 +100,30 @@ foreach corner {slow fast} {
   puts $file "routed $corner setup [worst max $corner], hold [worst min $corner]"
 }
 global_route -start_incremental
-repair_design
+buffer_slow_clock_pins 55 eco
+
+# The whole reroute after this stage lengthened nets that the repair had just met: 85 slew misses in udp_copy
+# (run 41) and 8 in the top (run 47), the worst 610 ps against 320. The margins leave room for that.
+repair_design -slew_margin 20 -cap_margin 20
+buffer_long_wires 256 eco
 repair_timing -setup -skip_pin_swap
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -skip_pin_swap
+# The whole reroute moves clock wires too, and a hold path of udp_copy that met by 0.7 ps on the routed
+# database missed by 12.5 ps after it (run 41), so the margin here is wider than at the earlier stages.
+repair_timing -hold -hold_margin 15 -skip_pin_swap
 set_dont_use $delay_cells
 
 set added [insert_hold_cells eco 1 1]
 puts $file "delay cells inserted by endpoint: $added"
+foreach corner {slow fast} {
+  puts $file "repaired $corner setup [worst max $corner], hold [worst min $corner]"
+}
+
+# Buffers at the ports come last, where only the ports that repair left bare need one. At placement, 739 of
+# them took the top's west strip and the global route overflowed by 41,174 (run 51).
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts $file "port buffers added: [buffer_ports_once BUFx2_ASAP7_75t_L]"
 
 # Cells that the repair left alone are locked while the others are legalized. The resizer marks its new cells
 # PLACED too, so locking every placed cell legalized nothing and left 5 overlaps and 1,037 cells off the sites.
