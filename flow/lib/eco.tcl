@@ -111,7 +111,9 @@ set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 unset_dont_use $delay_cells
 # The whole reroute moves clock wires too, and a hold path of udp_copy that met by 0.7 ps on the routed
 # database missed by 12.5 ps after it (run 41), so the margin here is wider than at the earlier stages.
-repair_timing -hold -hold_margin 15 -skip_pin_swap
+# The top's strips have no room for that: 15 ps took 1,053 delay cells there and 172 found no site (run 53).
+set hold_margin [expr {[llength $::blocks] > 0 ? 5 : 15}]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_dont_use $delay_cells
 
 set added [insert_hold_cells eco 1 1]

@@ -1,6 +1,6 @@
 # Buffers at the ports
 # Every port that switches meets a buffer of its own, so that the wire outside sees one known load or driver.
-# A port already joined to a single buffer or delay cell keeps it. Repair had removed or never placed one at
+# A port already joined to a single buffer, inverter or delay cell keeps it. Repair had removed or never placed one at
 # 29 ports (run 47). The nets between port and buffer are dont_touch, so that nothing is put ahead of it.
 proc buffer_ports_once {cell} {
   set block [ord::get_db_block]
@@ -24,7 +24,7 @@ proc buffer_ports_once {cell} {
       continue
     }
     set first [[[lindex $iterms 0] getInst] getMaster]
-    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 && [regexp {^(BUF|HB)} [$first getName]]} {
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 && [regexp {^(BUF|HB|INV)} [$first getName]]} {
       $net setDoNotTouch 1
       continue
     }
