@@ -35,21 +35,19 @@ proc buffer_ports_once {cell} {
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
     set inner [odb::dbNet_create $block port_net_$name]
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-      $net setDoNotTouch 1
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-      $inner setDoNotTouch 1
+    # the port keeps its own net, whose name the netlist gives the port
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
     }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    $net setDoNotTouch 1
 
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
