@@ -512,3 +512,93 @@ column.
      -
      -
      - Closure, third round
+   * - 50
+     - ``udp_copy``
+     - eco stage again from run 34's routed database (reference register after extraction, clock-pin buffers, slew margins, 15 ps hold margin), whole reroute, GDS
+     - -51.3 routed
+     -
+     - +0.7 FF routed
+     - 0
+     - 0
+     -
+     - Closure, fourth round
+   * - 51
+     - ``flores_udp``
+     - trial on run 41's views: a buffer at every port at placement; first global route, stopped
+     - 10.2 (tree)
+     -
+     - 1.0 FF (tree)
+     - 41,174
+     -
+     -
+     - Closure, fourth round
+   * - 52
+     - ``flores_udp``
+     - trial on run 41's views: late branches hung higher, root delay until the partition is ahead (23.1 ps); first global route, stopped
+     - 4.4 (tree)
+     -
+     - -0.9 FF (tree)
+     - 10,652
+     -
+     -
+     - Closure, fourth round
+   * - 53
+     - ``flores_udp``
+     - rebuild from synthesis on run 50's views: global-route verdict passed (overflow 0, setup +2.6 ps, hold +0.7 ps, 252 cells), detailed route clean, eco (193 cells, 33 port buffers, third pass) with whole reroute clean, GDS
+     - +9.8 (eco)
+     -
+     - +5.0 FF (eco)
+     - 0
+     - 0
+     - 3,478
+     - Closure, fourth round
+   * - 54
+     - ``udp_copy``
+     - whole sign-off of run 50, recorded
+     - -131.2
+     - -1.45
+     - +6.3 FF
+     - 0
+     - 0 beyond stock
+     - 7,587
+     - Closure, fourth round
+   * - 55
+     - ``udp_copy``
+     - trial in a build of its own: eco stage of run 50 with halfway buffers on slow nets, whole reroute, GDS
+     - 0.0 (eco)
+     -
+     - +15.0 FF (eco)
+     - 0
+     - 0
+     -
+     - Closure, fourth round
+   * - 56
+     - ``udp_copy``
+     - whole sign-off of run 55, not recorded
+     - -125.7
+     - -1.73
+     - +9.9 FF
+     - 0
+     - 0 beyond stock
+     - 7,593
+     - Closure, fourth round
+   * - 57
+     - ``flores_udp``
+     - whole sign-off of run 53, recorded
+     - +9.9
+     - 0
+     - -5.4 FF
+     - 0
+     - 0
+     - 3,478
+     - Closure, fourth round
+   * - 58
+     - ``flores_udp``
+     - crossings alone on run 53 without the TDO entry
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure, fourth round

@@ -144,7 +144,7 @@ def main():
     text += ["Flat timing", "-----------", "",
              "Both final netlists read together with sign-off's parasitics (own check, ``scripts/check_flat_timing.py``).",
              "The boundary column is the partition's mean register arrival minus the top's.", "", ".. code-block:: text", ""]
-    text += ["   " + line for line in log_lines(steps / "flat_timing.log", "flat timing")]
+    text += ["   " + line for line in log_lines(steps / "flat_timing.log", "flat WNS")]
     text += [""]
 
     text += ["Ports and clocks", "----------------", "",

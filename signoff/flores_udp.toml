@@ -97,12 +97,6 @@ to = ["tap.dr_shift"]
 reason = "fail bits hold from the end of a run to the next run start, and BIST_STATUS is read only after the synchronized done bit is seen"
 
 [[crossing]]
-scheme = "other"
-from = ["tap_tdo"]
-to = ["scan_out"]
-reason = "the TAP's falling-edge TDO flop ends the chain that holds the TAP (chain 6 in run 47, 5 before), which is read only in scan shift, where every chain runs on clk through the test clock mux"
-
-[[crossing]]
 scheme = "static"
 from = ["copy.walk_data[107]", "copy.walk_data[108]", "copy.walk_data[109]", "copy.walk_data[220]", "copy.walk_data[221]", "copy.walk_data[331]", "copy.walk_data[333]", "copy.walk_data[445]"]
 reason = "walker-number bits of each walker's request, tied to 0 inside udp_copy"

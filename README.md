@@ -13,20 +13,21 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-The design is **not signed off**. `udp_copy` was rebuilt with a BIST stage
-in every macro collar and signed off whole in the second closure round (run
-41): it fails slack (setup -98.9 ps on the fill port's data into the high
-descriptor macro, hold -12.5 ps), electrical (85 slew pins) and clocks (one
-register and one clock pin). In the third round (record "Closure, third
-round" under `runs/`) the top was built on the partition's final views,
-passed the global-route verdict with no overflow, routed clean and signed off
-whole (run 47): layout, DRC, LVS, equivalence and the bench on the final
-netlist pass, every register-to-register path meets timing, and the misses
-are at ports (setup -84.9 ps on two scan outputs, hold -13.1 ps on one scan
-input), one register's clock skew, one clock pin's slew, 8 slew pins, 29
-unbuffered ports and the drop at the register files (2.52%), which came
-with the register files' own M6 straps that the top needs to route without
-overflow (run 48). Every miss stands in
+The design is **not signed off**. In the fourth closure round (record
+"Closure, fourth round" under `runs/`) the eco stage was reworked and
+`udp_copy` was taken through it again from its routed database (run 50,
+signed off as run 54), and the top was built again on its views (run 53,
+signed off as run 57). At the top, every setup path in every mode now meets,
+the scan chain ends included, every clock check passes (port-register skew
+and clock-pin slew) and every port meets a buffer, and equivalence, layout,
+LVS, crossings and the bench on the final netlist pass. The top misses hold
+by 5.4 ps on one scan path in shift and capture, 10 pins exceed the slew
+limit by up to 2.1 ps, and the drop at the register files stays at 2.52%
+against the top's 2.1% share, which the locked limits reach by adding the
+specification's 2.0 mW per register file to the model's own 4.7 mW.
+`udp_copy` now meets hold and clock-pin slew, but its fill port's path into
+the high descriptor macro is 131 ps short, 85 pins exceed the slew limit and
+13 port registers are over the skew limit. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
@@ -43,25 +44,27 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -98.9 ps (func SS, `fill_data` through four hold delay cells into the high descriptor macro's write data, 36 endpoints), hold -12.5 ps (func FF, 2 endpoints) | 34, 41 |
-| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -84.9 ps (capture SS, the TAP's falling-edge TDO flop to `scan_out[6]`), -84.1 ps (func SS, partition chain ends through their clamps to `scan_out`), hold -13.1 ps (FF, one scan input); every register-to-register path meets both; flat timing -90.2 ps and -12.5 ps inside `udp_copy`, boundary step 17.8 ps at SS against 15 ps | 47 |
-| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | `udp_copy` 66.2 ps on one register and 149 ps on one pin (fail; run 30 passed with 55.0 and 48.1 ps); top 82.1 ps on one arbiter-queue register and 62.9 ps on one pin | 41, 47 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, run 41 |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, run 41 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | run 41, CI |
-| mutants | the command's bars | `udp_copy` 28 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20); the six survivors are argued in the specification's Verification section | commit ffeac9b, 47 |
-| SLVT share | at most 35% of instances | 4.8% (`udp_copy`), 3.0% (top at global route) | runs 34, 46 |
-| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.5% at placement (miss), 58.6% at the end | runs 46, 47 |
-| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.09% VDD_TC, 0.10% VSS; top 2.52% VDD, 2.38% VSS, 0.29% VDD_TC with the register files' own M6 straps (run 47), 1.79% and 1.91% with the core grid's (runs 22, 23) (estimates) | 41, 47 |
-| power | | 15.1 mW `udp_copy`, 78.0 mW top with it, peak workload (estimates) | 41, 47 |
-| cells | about 50,000 placed | 41,085 synthesized and 7,299 um2 of cells (`udp_copy`, run 41); top 25,612 placed cells and 3,519 um2 (run 47); 60,826 over both levels | 41, 47 |
-| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 34, 46 |
-| DRC, LVS | no class of error beyond a stock block's | both pass at both levels (top: 0 violations, the M6.AUX.3 markers of runs 22 and 23 gone with via cells named by level) | 41, 47 |
-| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | on the final netlists of both levels: scan flush, four-state reset, MBIST with planted faults in a register-file and a descriptor macro, four-state isolation with every always-on flop loaded by scan, and the bench (`gatesim`) pass; the UPF check passes on the top's final database | 41, 47 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: clocks, with slack and electrical open (run 41); top FAIL: crossings (one entry, since mended), ir, and rows that no longer fail, with slack, clocks and electrical open (run 47) | 41, 47 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -131.2 ps (func SS, `fill_data` through three hold delay cells and a 184 ps wire into the high descriptor macro's write data, 66 endpoints); hold meets (+6.3 ps) | 50, 54 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup meets in every mode and corner; hold -5.4 ps (shift and capture FF, one scan path from a TAP flop); flat timing in the run record | 53, 57 |
+| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | top passes both; `udp_copy` 64.7 ps on 13 registers (fail), clock-pin slew 27.2 ps | 54, 57 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 54, 57 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 54, 57 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 54, 57, CI |
+| mutants | the command's bars | `udp_copy` 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 54, 57 |
+| SLVT share | at most 35% of instances | 5.0% (`udp_copy`), 3.3% (top), 4.4% over both | 54, 57 |
+| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.5% at placement (miss), 59.5% at the end | 53, 57 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW (estimates) | 54, 57 |
+| power | | 15.1 mW `udp_copy`, 78.0 mW top with it, peak workload (estimates) | 54, 57 |
+| cells | about 50,000 placed | 41,085 synthesized and 50,442 placed cells with 7,587 um2 (`udp_copy`, run 54); top 25,220 kit cells and 3,478 um2 (run 57); 75,662 over both levels | 54, 57 |
+| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 50, 53 |
+| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 54, 57 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | on the final netlists of both levels: scan flush, four-state reset, MBIST with planted faults in a register-file and a descriptor macro, four-state isolation with every always-on flop loaded by scan, and the bench (`gatesim`) pass; the UPF check passes on the top's final database | 54, 57 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` OPEN: slack, clocks, electrical (run 54); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 54, 57 |
 
-The `udp_copy` figures come from the flow at commit 9de955a (runs 34 and
-41), the top's from commit 4908c2d (runs 46 and 47).
+The `udp_copy` figures come from run 50, whose eco stage is that of commit
+b07f847 without the halfway buffers and the port buffers, and the top's from
+commit 43921df (runs 53 and 57). A make from this checkout takes `udp_copy`'s
+eco stage again, since it has changed since run 50.
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
@@ -71,12 +74,12 @@ estimates, and so are the power and drop figures. Open items stand in
 
 Release 1.0 is not made. Neither level signs off, and a release run
 (`signoff run --release`) would list every row of `signoff/pending`: at
-`udp_copy` slack, electrical and clocks, at the top slack, clocks,
-electrical and the drop, and the own checks of flat timing and utilization.
-The hand-off views (`make handoff`) were built from the finished databases of
-runs 47 and 41, and their timing models agree with flat timing at every
-functional port (`make check-timing-model`); the scan ports and the TT and
-FF clock-tree arcs differ, as the record of the third round shows.
+`udp_copy` slack, electrical and clocks, at the top slack, electrical, the
+drop and levels, and the own checks of flat timing and utilization. The
+margins note (`doc/margins.rst`, written by `scripts/margins_note.py`) gives
+the figures of runs 53, 54 and 57. The hand-off views (`make handoff`) were
+last built from the finished databases of runs 47 and 41 and have not been
+built again for this round.
 
 ## Layout of the repository
 
@@ -115,10 +118,11 @@ finishing. Detailed routing starts only when the global-route stage reports no
 overflow, setup within 24 ps at SS and no hold miss at FF
 (`build/LEVEL/reports/grt_summary.rpt`), or where a level's settings give the
 reason to route against that verdict (the top's settings still carry one from
-run 38, which run 46 did not need). The eco stage repairs on the routed
-parasitics. `udp_copy` routes the changes incrementally and falls back to
-routing the whole ECO placement again on the kept guides, and the top starts
-with the whole route; nothing is routed when every net kept its wires. The
+run 38, which runs 46 and 53 did not need). The eco stage repairs on the
+routed parasitics, with margins for the whole reroute that follows, buffers
+the nets still slow halfway to their loads and the ports that meet logic,
+and routes the whole ECO placement again on the kept guides; nothing is
+routed when every net kept its wires. The
 top's floorplan, placement and clock tree read the partition's LEF and
 Liberty written from its finished database, so make builds the partition to
 the end first. `VIEW_STAGE=grt` writes those views from the partition's
