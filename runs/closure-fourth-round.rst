@@ -91,7 +91,8 @@ The partition blocks M1 to M7, so the top's clock wires to the east strip
 detour round it while the tree builder counts them straight. In run 47 the
 east strip's request queues came out 70 to 80 ps after the mean, and one of
 them heads chain 8, so it is a port register (82.1 ps of port skew, and the
-hold miss at ``scan_in[8]``). The tree builder's balancing options
+hold miss at ``scan_in[8]``). In tree-stage trials on run 48's placement
+(placement parasitics), the tree builder's balancing options
 (``-balance_levels``, ``-obstruction_aware``, ``-repair_clock_nets``) left
 the tree unchanged or later; buffers every 40 um brought the latest register
 from 72 to 61 ps after the mean, and moving repair buffers to their loads did
