@@ -57,7 +57,7 @@ build/%/routed.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/route.tcl)
 
 build/%/eco.inputs: FORCE
-	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl flow/lib/clock_buffers.tcl flow/lib/port_buffers.tcl)
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_repairs.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl flow/lib/clock_buffers.tcl flow/lib/port_buffers.tcl)
 
 build/%/final.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/finish.tcl)

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 source [file join [file dirname [info script]] clock_buffers.tcl]
+source [file join [file dirname [info script]] eco_repairs.tcl]
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
@@ -100,24 +101,34 @@ foreach corner {slow fast} {
   puts $file "routed $corner setup [worst max $corner], hold [worst min $corner]"
 }
 global_route -start_incremental
-buffer_slow_clock_pins 55 eco
 
-# The whole reroute after this stage lengthened nets that the repair had just met: 85 slew misses in udp_copy
-# (run 41) and 8 in the top (run 47), the worst 610 ps against 320. The margins leave room for that.
-repair_design -slew_margin 20 -cap_margin 20
-buffer_long_wires 256 eco
-repair_timing -setup -skip_pin_swap
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
 # The whole reroute moves clock wires too, and a hold path of udp_copy that met by 0.7 ps on the routed
 # database missed by 12.5 ps after it (run 41), so the margin here is wider than at the earlier stages.
 # The top's strips have no room for that: 15 ps took 1,053 delay cells there and 172 found no site (run 53).
 set hold_margin [expr {[llength $::blocks] > 0 ? 5 : 15}]
+lassign [bypass_hold_cells eco $hold_margin] bypassed skipped copied
+puts $file "paths taken round hold cells: $bypassed, hold cells skipped $skipped, gates copied $copied"
+
+buffer_slow_clock_pins 55 eco
+
+# The whole reroute after this stage lengthened nets that the repair had just met: 85 slew misses in udp_copy
+# (run 41) and 8 in the top (run 47), the worst 610 ps against 320. The margins leave room for that. At 20%
+# one net of the top still came out 2 ps over (run 57).
+repair_design -slew_margin 30 -cap_margin 20
+buffer_long_wires 256 eco
+repair_timing -setup -skip_pin_swap
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_dont_use $delay_cells
 
 set added [insert_hold_cells eco 1 1]
 puts $file "delay cells inserted by endpoint: $added"
+# The top's scan inputs get a wider margin than its other endpoints. Under 15 ps there were 646 of them on the
+# routed database of run 53, under 12 ps 245.
+if {[llength $::blocks] > 0} {
+  puts $file "scan inputs given a delay cell: [pad_scan_inputs 12.0 eco]"
+}
 foreach corner {slow fast} {
   puts $file "repaired $corner setup [worst max $corner], hold [worst min $corner]"
 }

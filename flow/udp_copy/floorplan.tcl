@@ -49,7 +49,9 @@ initialize_floorplan -site $::site \
 source $::platform/openRoad/make_tracks.tcl
 
 # descriptor macros at the west end, flush with the north edge of the core
-# The low macro faces its pins west into the fill logic and the high one east into the lookup logic, so the two stand back to back.
+# The two face each other across a channel that holds the fill buffer and the read data's first stage, so
+# neither the fill data nor the read data crosses a macro on its way in. The read data leave the channel
+# below the high macro or over it on M6.
 set ordered {}
 foreach pattern {*low* *high*} {
   foreach inst $macro_insts {
@@ -66,15 +68,15 @@ set macro_height [expr {double([[[lindex $macro_insts 0] getMaster] getHeight]) 
 set macro_width [expr {double([[[lindex $macro_insts 0] getMaster] getWidth]) / $dbu}]
 set top [expr {$margin + $core_height - $macro_height}]
 set top [expr {$row_height * floor($top / $row_height)}]
-set x [expr {$margin + $::macro_channel}]
-foreach inst $macro_insts orientation {R0 MY} {
+set x [expr {$margin + $::macro_halo}]
+foreach inst $macro_insts orientation {MY R0} {
   set x [expr {$site_width * round($x / $site_width)}]
   place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation
   set box [$inst getBBox]
   set halo [expr {round($::macro_halo * $dbu)}]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-  set x [expr {$x + $macro_width + 2 * $::macro_halo}]
+  set x [expr {$x + $macro_width + 2 * $::macro_halo + $::macro_channel}]
 }
 
 # pins by side
