@@ -602,3 +602,33 @@ column.
      -
      -
      - Closure, fourth round
+   * - 59
+     - ``udp_copy``
+     - eco stage from run 34's routed database with copies round the hold cells ahead of a fork (79 paths, 154 cells skipped); three orders of parasitics and repair tried, each stopped before the reroute
+     - -51.3 routed, +1.5 eco
+     -
+     - +0.7 FF routed
+     -
+     -
+     -
+     - Closure, fifth round
+   * - 60
+     - ``udp_copy``
+     - descriptor macros face to face: floorplan to global route in a trial folder at 3 threads (verdict passed: overflow 0, setup +2.4 ps, hold +5.0 ps, 266 cells), detailed route 18,983 to 0 violations (43 min), eco (2,926 cells, 37 port buffers, no path round hold cells needed) with whole reroute, GDS
+     - -35.0 routed, +1.6 eco
+     -
+     - -0.6 FF routed, +15.0 FF eco
+     - 0
+     - 0
+     -
+     - Closure, fifth round
+   * - 61
+     - ``udp_copy``
+     - sign-off of run 60 with record: FAIL (electrical only for its unneeded pending row), slack and clocks open
+     - -20.3
+     - -0.072
+     - +12.3 FF
+     -
+     - 0
+     - 7,335
+     - Closure, fifth round

@@ -13,21 +13,24 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-The design is **not signed off**. In the fourth closure round (record
-"Closure, fourth round" under `runs/`) the eco stage was reworked and
-`udp_copy` was taken through it again from its routed database (run 50,
-signed off as run 54), and the top was built again on its views (run 53,
-signed off as run 57). At the top, every setup path in every mode now meets,
-the scan chain ends included, every clock check passes (port-register skew
-and clock-pin slew) and every port meets a buffer, and equivalence, layout,
-LVS, crossings and the bench on the final netlist pass. The top misses hold
-by 5.4 ps on one scan path in shift and capture, 10 pins exceed the slew
-limit by up to 2.1 ps, and the drop at the register files stays at 2.52%
-against the top's 2.1% share, which the locked limits reach by adding the
-specification's 2.0 mW per register file to the model's own 4.7 mW.
-`udp_copy` now meets hold and clock-pin slew, but its fill port's path into
-the high descriptor macro is 131 ps short, 85 pins exceed the slew limit and
-13 port registers are over the skew limit. Every miss stands in
+The design is **not signed off**. In the fifth closure round (record
+"Closure, fifth round" under `runs/`) the two descriptor macros of `udp_copy`
+were turned to face each other across their channel, where they had stood
+back to back with 512 nets crossing both, and the eco stage learned to take
+a failing path round hold cells that stand ahead of a fork. `udp_copy` was
+built again from its floorplan (run 60, signed off as run 61): its routed wire
+fell by a fifth, every slew and capacitance check and every port buffer now
+passes, hold meets, and setup misses by 20.3 ps on 13 endpoints behind the
+fill index, where run 54 missed by 131 ps. Its port-register skew misses at
+SS only, by 9.7 ps on 27 registers. The top's figures are still those of
+run 57, built on the views of `udp_copy`'s run 50, before the macros were
+turned. There every setup path in every mode meets, every clock check passes
+and every port meets a buffer, and equivalence, layout, LVS, crossings and
+the bench on the final netlist pass. The top misses hold by 5.4 ps on one scan
+path in shift and capture, 10 pins exceed the slew limit by up to 2.1 ps, and
+the drop at the register files stays at 2.52% against the top's 2.1% share,
+which the locked limits reach by adding the specification's 2.0 mW per
+register file to the model's own 4.7 mW. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
@@ -44,27 +47,28 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -131.2 ps (func SS, `fill_data` through three hold delay cells and a 184 ps wire into the high descriptor macro's write data, 66 endpoints); hold meets (+6.3 ps) | 50, 54 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -20.3 ps (func SS, `fill_index` through the index compare and two hold delay cells into the entry valid bits, 13 endpoints); meets at TT and FF; hold meets (+12.3 ps) | 60, 61 |
 | clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup meets in every mode and corner; hold -5.4 ps (shift and capture FF, one scan path from a TAP flop); flat timing in the run record | 53, 57 |
-| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | top passes both; `udp_copy` 64.7 ps on 13 registers (fail), clock-pin slew 27.2 ps | 54, 57 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 54, 57 |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 54, 57 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 54, 57, CI |
-| mutants | the command's bars | `udp_copy` 29 of 30 (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 54, 57 |
-| SLVT share | at most 35% of instances | 5.0% (`udp_copy`), 3.3% (top), 4.4% over both | 54, 57 |
+| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | top passes both; `udp_copy` 68.5 ps at SS on 27 registers (fail; 57.6 ps at TT and 51.9 ps at FF pass), clock-pin slew 43.4 ps | 61, 57 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 61, 57 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 61, 57 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 61, 57, CI |
+| mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 61, 57 |
+| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.3% (top), 4.2% over both | 61, 57 |
 | outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.5% at placement (miss), 59.5% at the end | 53, 57 |
-| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW (estimates) | 54, 57 |
-| power | | 15.1 mW `udp_copy`, 78.0 mW top with it, peak workload (estimates) | 54, 57 |
-| cells | about 50,000 placed | 41,085 synthesized and 50,442 placed cells with 7,587 um2 (`udp_copy`, run 54); top 25,220 kit cells and 3,478 um2 (run 57); 75,662 over both levels | 54, 57 |
-| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 50, 53 |
-| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 54, 57 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW (estimates) | 61, 57 |
+| power | | 15.0 mW `udp_copy` (run 61), 78.0 mW top with the partition of run 50 (run 57), peak workload (estimates) | 61, 57 |
+| cells | about 50,000 placed | 41,085 synthesized and 48,113 placed cells with 7,335 um2 (`udp_copy`, run 61); top 25,220 kit cells and 3,478 um2 (run 57); 73,333 over both levels | 61, 57 |
+| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 60, 53 |
+| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 61, 57 |
 | test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | on the final netlists of both levels: scan flush, four-state reset, MBIST with planted faults in a register-file and a descriptor macro, four-state isolation with every always-on flop loaded by scan, and the bench (`gatesim`) pass; the UPF check passes on the top's final database | 54, 57 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` OPEN: slack, clocks, electrical (run 54); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 54, 57 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: electrical, only for a pending row that no longer fails (since removed), with slack and clocks open (run 61); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 61, 57 |
 
-The `udp_copy` figures come from run 50, whose eco stage is that of commit
-b07f847 without the halfway buffers and the port buffers, and the top's from
-commit 43921df (runs 53 and 57). A make from this checkout takes `udp_copy`'s
-eco stage again, since it has changed since run 50.
+The `udp_copy` figures come from run 60 (commit d1b726c), whose stages from
+the floorplan to the global route ran at 3 threads in a trial folder and were
+taken into the build, where make runs them at 8, and the top's from commit
+43921df (runs 53 and 57), on the views of `udp_copy`'s run 50. A make from
+this checkout therefore builds the top again.
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
@@ -74,7 +78,7 @@ estimates, and so are the power and drop figures. Open items stand in
 
 Release 1.0 is not made. Neither level signs off, and a release run
 (`signoff run --release`) would list every row of `signoff/pending`: at
-`udp_copy` slack, electrical and clocks, at the top slack, electrical, the
+`udp_copy` slack and clocks, at the top slack, electrical, the
 drop and levels, and the own checks of flat timing and utilization. The
 margins note (`doc/margins.rst`, written by `scripts/margins_note.py`) gives
 the figures of runs 53, 54 and 57. The hand-off views (`make handoff`) were
@@ -118,11 +122,12 @@ finishing. Detailed routing starts only when the global-route stage reports no
 overflow, setup within 24 ps at SS and no hold miss at FF
 (`build/LEVEL/reports/grt_summary.rpt`), or where a level's settings give the
 reason to route against that verdict (the top's settings still carry one from
-run 38, which runs 46 and 53 did not need). The eco stage repairs on the
-routed parasitics, with margins for the whole reroute that follows, buffers
-the nets still slow halfway to their loads and the ports that meet logic,
-and routes the whole ECO placement again on the kept guides; nothing is
-routed when every net kept its wires. The
+run 38, which runs 46 and 53 did not need). The eco stage takes a path that misses setup round the hold cells that stand
+ahead of a fork in its logic, repairs on the routed parasitics, with margins
+for the whole reroute that follows, buffers the nets still slow halfway to
+their loads and the ports that meet logic, gives the top's scan inputs a
+wider hold margin, and routes the whole ECO placement again on the kept
+guides; nothing is routed when every net kept its wires. The
 top's floorplan, placement and clock tree read the partition's LEF and
 Liberty written from its finished database, so make builds the partition to
 the end first. `VIEW_STAGE=grt` writes those views from the partition's
