@@ -1,13 +1,13 @@
 FLORES-UDP margins
 ==================
 
-The figures below come from runs 53, 54 and 57 of the run table and were written from their sign-off
+The figures below come from runs 57 and 61, flat timing from 57 and 54, of the run table and were written from their sign-off
 reports and the project's own checks by ``scripts/margins_note.py``. Slacks are at 5% OCV with 35 ps of
 setup and 8 ps of hold uncertainty, on extracted parasitics. The register-file and descriptor macros have
 a typical timing view and planning power only, so every slack into or out of a macro, the power and the
 drop are estimates.
 
-Verdicts: ``udp_copy`` OPEN, ``flores_udp`` FAIL.
+Verdicts: ``udp_copy`` FAIL, ``flores_udp`` FAIL.
 
 Slack by mode and corner
 ------------------------
@@ -24,21 +24,21 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - -131.2 / 23.4
-     - 51.0 / 19.0
-     - 155.8 / 6.3
+     - -20.3 / 21.2
+     - 181.6 / 18.6
+     - 277.7 / 12.3
    * - ``shift``
-     - 5163.2 / 23.4
-     - 5345.4 / 19.0
-     - 5450.2 / 6.3
+     - 5274.1 / 21.2
+     - 5476.0 / 18.6
+     - 5572.1 / 12.3
    * - ``capture``
-     - -131.2 / 23.4
-     - 51.0 / 19.0
-     - 155.8 / 6.3
+     - -20.3 / 21.2
+     - 181.6 / 18.6
+     - 277.7 / 12.3
    * - ``mbist``
-     - -131.2 / 23.4
-     - 51.0 / 19.0
-     - 155.8 / 6.3
+     - -20.3 / 21.2
+     - 181.6 / 18.6
+     - 277.7 / 12.3
 
 ``flores_udp``
 
@@ -131,19 +131,19 @@ block beyond the specification's external delay.
      - worst endpoint
    * - output setup
      - SS
-     - 268.8
+     - 366.8
      - 
    * - output setup
      - FF
-     - 428.1
+     - 503.1
      - 
    * - output hold
      - SS
-     - 43.5
+     - 66.2
      - 
    * - output hold
      - FF
-     - 15.6
+     - 28.9
      - 
 
 ``flores_udp``
@@ -182,11 +182,11 @@ block beyond the specification's external delay.
      - limit
      - clock latency (ps)
    * - ``udp_copy``
-     - 64.7
+     - 68.5
      - 58.8
-     - 27.2
+     - 43.4
      - 60
-     - 335.2
+     - 311.9
    * - ``flores_udp``
      - 52.2
      - 58.8
@@ -219,7 +219,7 @@ against the 3% limit.
    * - VDD_TC
      - 0.09
      - 0.29
-     - 0.39
+     - 0.38
      - 0.48
      - 3.0
    * - VSS
@@ -229,7 +229,7 @@ against the 3% limit.
      - 3.10
      - 3.0
 
-Power on the workload run: ``udp_copy`` 15.1 mW, the top with it 78.0 mW (estimates).
+Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 78.0 mW (estimates).
 
 Size and threshold mix
 ----------------------
@@ -238,21 +238,17 @@ Size and threshold mix
 
    SLVT share of kit cells (at most 35%)
      level           cells     slvt share %
-     udp_copy        50442     2521     5.0
+     udp_copy        48113     2276     4.7
      flores_udp      25220      822     3.3
-     both            75662     3343     4.4
+     both            73333     3098     4.2
    PASS figures
    FAIL figures: static drop per rail at the measured power (at most 2.4%)
      rail      udp_copy       top       sum
      VDD              -     2.525     2.525
      note: VDD in flores_udp is 2.525%, over its budget of 2.1%
-     VDD_TC       0.095     0.291     0.385
-     VSS          0.098     2.383     2.481
+     VDD_TC       0.090     0.291     0.380
+     VSS          0.099     2.383     2.482
      note: VSS in flores_udp is 2.383%, over its budget of 2.1%
    drop above 2.4% on VDD, VSS
-   FAIL figures: starting utilization at placement (at most 54%)
-     placed: top cells 3241 um2, udp_copy cells 6435 um2, macros 5359 um2, top core 27589 um2, utilization 54.5%
-     final:  top cells 3478 um2, udp_copy cells 7587 um2, macros 5359 um2, top core 27589 um2, utilization 59.5% (not judged)
-   starting utilization 54.50% is above 54%
 
-Placed cells: ``udp_copy`` 50442, top 25220.
+Placed cells: ``udp_copy`` 48113, top 25220.

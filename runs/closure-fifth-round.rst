@@ -223,3 +223,48 @@ crossings, the bench on the final netlist, coverage and mutants (28 of 30,
 control 19 of 20) pass. The own scan flush (20 chains, 7,414 cells) and the
 four-state reset pass on run 60's netlist. ``doc/udp_copy_placed.png`` and
 ``doc/udp_copy_routed.png`` now show run 60.
+
+The top on run 60's views (run 62, stopped)
+-------------------------------------------
+
+Run 62 built the top again from its floorplan on the views of run 60. The
+tree stage hung one late branch of 516 registers from 48.3 to 6.3 ps after
+the mean and left the partition's registers 9.2 ps behind the top's (746
+delay cells). The first global route had no overflow (292,167 um), but after
+its repair 176 endpoints still missed hold at FF by up to 14.6 ps, so the
+stage's second round put a delay cell in front of each and legalized them.
+The incremental route that followed ended with congestion, and its
+parasitics gave a setup figure that cannot be a real path:
+
+.. code-block:: text
+
+   repair_timing    overflow -, setup SS 0.8 ps (bypass.operand_group[61]$_DFF_P_/D), hold FF -14.6 ps (regfile.bank[2].copy_a.bist_addr_q[3]$_DFF_P_/SI), endpoints missing setup 0, hold 176
+   delay cells inserted by endpoint: 176
+   second round     overflow -, setup SS -1961.9 ps (beat_data[24]$_DFF_P_/D), hold FF 0.1 ps (beat_data[208]$_DFF_P_/D), endpoints missing setup 57, hold 0
+   final route      overflow unknown, setup SS -1961.9 ps (beat_data[24]$_DFF_P_/D), hold FF 0.1 ps (beat_data[208]$_DFF_P_/D), endpoints missing setup 57, hold 0
+   detailed routing must not start
+
+The top's settings still gave a reason to route against the verdict, kept
+from run 38 for overflow over bank 2's copy A, and the detailed route started.
+It went from 117,479 to 11,888 violations in four passes, where run 53's was
+near none by then, and was stopped. The reason is removed from the top's
+settings, so a failed verdict stops the top again. The cause of the second
+round's congestion and of the -1961.9 ps figure was not found in this round.
+The top's figures therefore stay those of runs 53 and 57, on the partition of
+run 50, and the top is not yet built on the partition with the turned macros.
+
+What was not run
+----------------
+
+The top's eco changes of this round (the scan inputs' margin and the 30%
+slew margin) have not been through a routed top. Flat timing, the hand-off
+views and the timing-model comparison were not run again: the top's final
+netlist is still run 53's, built on the partition of run 50. MBIST with its
+planted faults passes on run 53's top netlist with run 60's partition. The
+isolation check was run on the same pair but read the scan order that run
+62's placement had written for the top, which run 53's netlist does not
+have, and failed on that mismatch; it is not counted. The port-register skew
+of ``udp_copy`` at SS was not worked on, and an own step for it (a buffer
+from the net above the leaf of each late register) was tried on run 34's
+routed database and dropped, because its selection of port registers (27)
+did not match sign-off's (3,678).

@@ -632,3 +632,13 @@ column.
      - 0
      - 7,335
      - Closure, fifth round
+   * - 62
+     - ``flores_udp``
+     - rebuild from the floorplan on run 60's views: tree (746 delay cells, partition 9.2 ps behind), global route overflow 0 then a second round with congestion (verdict failed), detailed route against it 117,479 to 11,888 violations in four passes, stopped
+     - -58.7 first route, -1961.9 second round
+     -
+     - -14.6 FF
+     - 0, then unknown
+     -
+     -
+     - Closure, fifth round

@@ -33,10 +33,6 @@ set ::macro_m6_pitch 8.64
 set ::place_density 0.60
 
 # routing
-# The global route leaves about 40 overflow over bank 2's copy A, where M6 is the only layer running east and west
-# and the straps take a third of it. North pins between the groups, the layer adjustment and region adjustments
-# over the macros did not clear it, so the top is routed against the verdict and the miss stays pending.
-set ::route_despite_verdict "overflow over bank 2's copy A, where M6 is the only horizontal layer"
 set ::pin_layers_horizontal {M4 M6}
 set ::pin_layers_vertical {M5 M7}
 set ::switched_band 26.0

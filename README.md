@@ -61,7 +61,7 @@ Figures from the runs named, which are numbered as in the run table under
 | cells | about 50,000 placed | 41,085 synthesized and 48,113 placed cells with 7,335 um2 (`udp_copy`, run 61); top 25,220 kit cells and 3,478 um2 (run 57); 73,333 over both levels | 61, 57 |
 | routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 60, 53 |
 | DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 61, 57 |
-| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | on the final netlists of both levels: scan flush, four-state reset, MBIST with planted faults in a register-file and a descriptor macro, four-state isolation with every always-on flop loaded by scan, and the bench (`gatesim`) pass; the UPF check passes on the top's final database | 54, 57 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on `udp_copy`'s run 60 netlist and the top's run 53 netlist; MBIST with planted faults in a register-file and a descriptor macro passes on the top of run 53 with the partition of run 60; four-state isolation with every always-on flop loaded by scan passed on runs 53 and 50 and was not repeated on run 60 (see the record); the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 60, 61, 53, 57 |
 | sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: electrical, only for a pending row that no longer fails (since removed), with slack and clocks open (run 61); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 61, 57 |
 
 The `udp_copy` figures come from run 60 (commit d1b726c), whose stages from
@@ -81,7 +81,7 @@ Release 1.0 is not made. Neither level signs off, and a release run
 `udp_copy` slack and clocks, at the top slack, electrical, the
 drop and levels, and the own checks of flat timing and utilization. The
 margins note (`doc/margins.rst`, written by `scripts/margins_note.py`) gives
-the figures of runs 53, 54 and 57. The hand-off views (`make handoff`) were
+the figures of runs 57 and 61, with flat timing from runs 57 and 54. The hand-off views (`make handoff`) were
 last built from the finished databases of runs 47 and 41 and have not been
 built again for this round.
 
@@ -121,8 +121,9 @@ tree, global routing with repair (`grt`), detailed routing, the eco stage and
 finishing. Detailed routing starts only when the global-route stage reports no
 overflow, setup within 24 ps at SS and no hold miss at FF
 (`build/LEVEL/reports/grt_summary.rpt`), or where a level's settings give the
-reason to route against that verdict (the top's settings still carry one from
-run 38, which runs 46 and 53 did not need). The eco stage takes a path that misses setup round the hold cells that stand
+reason to route against that verdict. No level gives one now: the top's,
+kept from run 38 though runs 46 and 53 did not need it, let run 62 route on a
+global route that had failed for another cause. The eco stage takes a path that misses setup round the hold cells that stand
 ahead of a fork in its logic, repairs on the routed parasitics, with margins
 for the whole reroute that follows, buffers the nets still slow halfway to
 their loads and the ports that meet logic, gives the top's scan inputs a
