@@ -248,8 +248,12 @@ The top's settings still gave a reason to route against the verdict, kept
 from run 38 for overflow over bank 2's copy A, and the detailed route started.
 It went from 117,479 to 11,888 violations in four passes, where run 53's was
 near none by then, and was stopped. The reason is removed from the top's
-settings, so a failed verdict stops the top again. The cause of the second
-round's congestion and of the -1961.9 ps figure was not found in this round.
+settings, so a failed verdict stops the top again. On placement parasitics
+and ideal clocks the same path meets by 312.8 ps, through two delay cells
+(``hold2380`` and ``grt_hold_793428``, 122 and 117 ps with 151 and 129 ps of
+slew on 7.7 and 6.7 fF), so the figure comes from the parasitics of the
+congested incremental route. Why that route ended with congestion, where
+run 53's passed without a second round, was not found in this round.
 The top's figures therefore stay those of runs 53 and 57, on the partition of
 run 50, and the top is not yet built on the partition with the turned macros.
 
@@ -264,7 +268,12 @@ planted faults passes on run 53's top netlist with run 60's partition. The
 isolation check was run on the same pair but read the scan order that run
 62's placement had written for the top, which run 53's netlist does not
 have, and failed on that mismatch; it is not counted. The port-register skew
-of ``udp_copy`` at SS was not worked on, and an own step for it (a buffer
-from the net above the leaf of each late register) was tried on run 34's
-routed database and dropped, because its selection of port registers (27)
-did not match sign-off's (3,678).
+of ``udp_copy`` at SS was not worked on. Sign-off counts as port registers
+the 3,678 registers that any port reaches, ``tc_reset`` included, so nearly
+every register with a synchronous reset is one, and the limit then holds the
+latest of them within 58.8 ps of their mean. The tree stage of ``udp_copy``
+leaves that tail at 71 ps on placement parasitics (run 60: 325.1 ps mean,
+396.3 ps latest at SS), and its late-branch step runs only in a level with a
+partition. An own eco step for it (a buffer from the net above the leaf of
+each late register) was tried on run 34's routed database and dropped,
+because its selection of port registers found 27.
