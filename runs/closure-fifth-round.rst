@@ -67,10 +67,11 @@ Parasitics of the nets that the eco stage changes
 The eco stage repairs on the extracted parasitics. Every net that a repair
 creates or changes has none after that (EST-0027, "no estimated parasitics.
 Using wire load models"), so a buffer inserted on a long wire shows no wire
-delay at all. In the first try of run 59 the slew repair rebuffered the long
-wires into the high macro, and the hold repair after it then reported its
-worst miss there (-52.5 ps at ``wd_in[30]``) and inserted 984 cells. Placement
-estimates under the extracted values would give those nets a wire. Three
+delay at all. In the first try of run 59 the hold repair, which follows the
+slew and setup repairs, reported its worst miss at the high macro (-52.5 ps at
+``wd_in[30]``), whose pins examined after the copies had 49.6 ps and more on
+the extracted wires, and inserted 984 cells. Placement estimates under the
+extracted values would give the changed nets a wire. Three
 orders were tried on run 34's routed database:
 
 .. list-table::
@@ -99,7 +100,7 @@ Detours over the descriptor macros
 
 Every slew miss of run 54 is on a net of 80 to 118 um between the west
 channel and the east side of the macros. Their routed length is two to three
-times their span, for example ``net8155`` from ``wire8156`` (18.8, 59.8 um) to
+and a half times their span, for example ``net8155`` from ``wire8156`` (18.8, 59.8 um) to
 ``_60890_/B`` (98.3, 35.5 um), 663 ps at SS:
 
 .. code-block:: text
@@ -217,8 +218,8 @@ The electrical row failed only because it was no longer needed, and it is
 removed. The last setup miss runs from ``fill_index`` through the index
 compare (eleven gates) and two hold delay cells of 89 and 60 ps into the
 entry valid bits. The eco stage read +1.6 ps there before its whole reroute.
-The port-register skew misses at SS only, on 27 registers of the walkers'
-gated trees. DRC, LVS, equivalence, structure (every port buffered),
+The port-register skew misses at SS only, on 27 registers, the latest
+``need_step`` of walker 3. DRC, LVS, equivalence, structure (every port buffered),
 crossings, the bench on the final netlist, coverage and mutants (28 of 30,
 control 19 of 20) pass. The own scan flush (20 chains, 7,414 cells) and the
 four-state reset pass on run 60's netlist. ``doc/udp_copy_placed.png`` and
@@ -246,8 +247,8 @@ parasitics gave a setup figure that cannot be a real path:
 
 The top's settings still gave a reason to route against the verdict, kept
 from run 38 for overflow over bank 2's copy A, and the detailed route started.
-It went from 117,479 to 11,888 violations in four passes, where run 53's was
-near none by then, and was stopped. The reason is removed from the top's
+It went from 117,479 to 11,888 violations in four passes, where ``udp_copy``'s
+route of run 60 stood at 77 after as many, and was stopped. The reason is removed from the top's
 settings, so a failed verdict stops the top again. On placement parasitics
 and ideal clocks the same path meets by 312.8 ps, through two delay cells
 (``hold2380`` and ``grt_hold_793428``, 122 and 117 ps with 151 and 129 ps of
