@@ -253,8 +253,11 @@ settings, so a failed verdict stops the top again. On placement parasitics
 and ideal clocks the same path meets by 312.8 ps, through two delay cells
 (``hold2380`` and ``grt_hold_793428``, 122 and 117 ps with 151 and 129 ps of
 slew on 7.7 and 6.7 fF), so the figure comes from the parasitics of the
-congested incremental route. Why that route ended with congestion, where
-run 53's passed without a second round, was not found in this round.
+congested incremental route. The 176 delay cells stand 7.4 um from their
+loads on average after legalization, 14 of them more than 20 um and the
+farthest 36.0 um from ``beat_data[250]`` in the west strip. Why the route
+ended with congestion, where run 53's passed without a second round, was not
+found in this round.
 The top's figures therefore stay those of runs 53 and 57, on the partition of
 run 50, and the top is not yet built on the partition with the turned macros.
 
