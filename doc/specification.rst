@@ -487,8 +487,8 @@ walkers at its east end. The two descriptor macros face each other across a
 20 um channel that holds the fill buffer and the first stage of the read data,
 so the fill data reach both write ports and the read data leave without
 crossing a macro. Back to back, with the low macro's pins to the west and the
-high macro's to the east, 512 nets crossed both macros where only M6 runs east
-and west, and the long nets took detours three times their length. Its
+high macro's to the east, 512 nets would cross both macros, where only M6 runs
+east and west. Its
 ``cmd_*`` pins take the middle third of its north edge, under the pipe. A strip about 18 um wide on the east holds the
 clamps, the arbiter and the port buffers, with the TAP and MBIST controller at
 its south end. A narrow strip on the west holds the fill input registers and
