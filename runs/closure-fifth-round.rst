@@ -98,7 +98,7 @@ the missing wires cost setup after the reroute is judged in run 60's sign-off.
 Detours over the descriptor macros
 ----------------------------------
 
-Every slew miss of run 54 is on a net of 80 to 118 um between the west
+Every slew miss of run 54 is on a net of 78 to 118 um between the west
 channel and the east side of the macros. The four whose routes were measured
 are 1.8 to 3.4 times as long as their span, for example ``net8155`` from ``wire8156`` (18.8, 59.8 um) to
 ``_60890_/B`` (98.3, 35.5 um), 663 ps at SS:
