@@ -114,10 +114,10 @@ proc flop_mean {} {
 set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
 
 # Around a partition the tree's wires detour while the builder counts them straight, so whole branches come
-# out late. Those more than 40 ps after the mean are hung higher up the tree.
-if {[llength $::blocks] > 0} {
-  hang_late_branches $port_net 40
-}
+# out late. Those more than 40 ps after the mean are hung higher up the tree. In udp_copy nearly every register
+# is a port register through tc_reset, and the builder left their latest 71 ps after the mean (run 60), where
+# sign-off allows 58.8 ps.
+hang_late_branches $port_net 40
 set mean_arrival [flop_mean]
 
 # nets of the ungated branch that drive clock buffers or flops

@@ -46,9 +46,18 @@ proc report_figures {file label overflow} {
 # callback (signal 11 in GlobalRouter::addDirtyNet).
 # The top's west strip is full from its south end to the top of the fill pins and empty above. With the default
 # reach of 27 um, 47 cells at its south end found no site (DPL-0036), so legalization may move cells 80 um.
+# On the top the incremental route ended with congestion after every window in run 62, where the first route had
+# needed 13 of its extra iterations to clear the west strip, and the parasitics of the second window's route put
+# a fill register at -1961.9 ps. An incremental route that ends with congestion is therefore replaced by a whole
+# route with the first route's iterations.
 proc legalize_and_reroute {} {
   detailed_placement -max_displacement {30 80}
-  tee -file [file join $::reports grt_incremental.log] {global_route -end_incremental -allow_congestion}
+  set ::route_log [file join $::reports grt_incremental.log]
+  tee -file $::route_log {global_route -end_incremental -allow_congestion}
+  if {[route_overflow $::route_log] ne "0"} {
+    set ::route_log [file join $::reports grt_whole.log]
+    tee -file $::route_log {global_route -congestion_iterations 50 -allow_congestion -verbose}
+  }
   estimate_parasitics -global_routing
 }
 
@@ -66,6 +75,11 @@ file delete $report
 tee -file $log [list global_route -congestion_report_file $report -congestion_iterations 50 -allow_congestion -verbose]
 estimate_parasitics -global_routing
 set first_overflow [route_overflow $log]
+
+# The port budgets are referred to the register nearest the mean arrival, chosen when the SDC is read, so it is
+# read again on the route's parasitics.
+read_sdc $::sdc
+estimate_parasitics -global_routing
 report_figures $summary "global route" $first_overflow
 
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
@@ -100,7 +114,7 @@ if {$first_overflow == 0} {
   # The routes of the last incremental pass go to detailed routing. A whole global route here moved every net
   # and undid the repair (udp_copy: setup 0.1 ps and hold 1.6 ps after the second round, -90.4 ps and -70.9 ps
   # after it).
-  set overflow [route_overflow [file join $::reports grt_incremental.log]]
+  set overflow [route_overflow $::route_log]
 } else {
   # With congestion, the router reroutes every net that the resizer changes through its maze stage, and
   # repair_design of the top ran for over 40 minutes in a window. So the repair reads the first route's
