@@ -36,3 +36,15 @@ set ::place_density 0.60
 set ::pin_layers_horizontal {M4 M6}
 set ::pin_layers_vertical {M5 M7}
 set ::switched_band 26.0
+
+# global route
+# Chosen on the first route's parasitics, the port reference left 438 endpoints within the hold margin against
+# 351, and the repair's cells were legalized up to 46.8 um away (run 67). The top keeps the reference chosen on
+# the database as read, with which the sign-off of run 53 (run 57) found no hold miss at the fill registers.
+set ::grt_port_reference_on_route 0
+
+# The west strip is full with the fill registers and their hold cells. After the hold repair's window the
+# legalizer shifted its cells, and neither the incremental route nor a whole route with 50 iterations cleared its
+# overflow again, where the first route had needed 13 (run 66, 295 overflow). The repair windows therefore move
+# only new and resized cells.
+set ::grt_lock_placement 1

@@ -155,3 +155,48 @@ proc hang_late_branches {port_net limit_ps} {
   }
   return $hung
 }
+
+# A clock buffer with two or more loads whose centre lies more than limit_um away, and which lie closer together
+# than that, is moved to their centre, so that the length is carried by its input as one wire with one load.
+proc move_clock_buffers_to_loads {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set loads [llength $xs]
+    if {$loads < 2} {
+      continue
+    }
+    set center_x [expr {round([tcl::mathop::+ {*}$xs] / double($loads))}]
+    set center_y [expr {round([tcl::mathop::+ {*}$ys] / double($loads))}]
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($center_x - $x) + abs($center_y - $y)) / $dbu}]
+    if {$distance <= $limit_um || $spread >= $distance} {
+      continue
+    }
+    $inst setLocation $center_x $center_y
+    utl::report [format "clock buffer %s moved %.1f um to the centre of its %d loads, which span %.1f um" \
+      [$inst getName] $distance $loads $spread]
+    incr moved
+  }
+  return $moved
+}

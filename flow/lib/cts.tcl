@@ -113,6 +113,16 @@ proc flop_mean {} {
 }
 set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
 
+# The builder places each buffer on its tree's topology, and where that falls on a partition or a macro the buffer
+# ends at the nearest row. In run 62 thirteen of the top's buffers stood north of the partition with their loads
+# 60 to 113 um away, one of them (wire2255) driving 17 leaves in the east strip, and at FF on global-route
+# parasitics the farthest leaf's registers arrived 92 ps after the mean, which left 105 arbiter queue registers
+# short of hold. Such buffers are moved to their loads before the late branches are judged, and the clock nets'
+# repair buffers again after it. A buffer whose loads are spread further than it stands from them stays, because
+# moved to their centre it left the fill registers 96.6 ps short of hold at the first route (run 69).
+move_clock_buffers_to_loads 40
+estimate_parasitics -placement
+
 # Around a partition the tree's wires detour while the builder counts them straight, so whole branches come
 # out late. Those more than 40 ps after the mean are hung higher up the tree. In udp_copy nearly every register
 # is a port register through tc_reset, and the builder left their latest 71 ps after the mean (run 60), where
@@ -303,6 +313,7 @@ foreach entry $hung {
 connect_supplies
 estimate_parasitics -placement
 repair_clock_nets
+move_clock_buffers_to_loads 40
 
 # The port budgets are referred to the register nearest the mean arrival, which is chosen when the SDC is read.
 # Read before the macros were hung and the root delay added, the choice made the top's fill inputs look early

@@ -50,8 +50,34 @@ proc report_figures {file label overflow} {
 # needed 13 of its extra iterations to clear the west strip, and the parasitics of the second window's route put
 # a fill register at -1961.9 ps. An incremental route that ends with congestion is therefore replaced by a whole
 # route with the first route's iterations.
+# A level that sets ::grt_lock_placement keeps every cell that the window left as it was where it stands, so
+# that only new and resized cells are legalized and only their nets are routed again.
+proc start_window {} {
+  global_route -start_incremental
+  set ::window_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set ::window_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+
 proc legalize_and_reroute {} {
+  set locked {}
+  if {[info exists ::grt_lock_placement] && $::grt_lock_placement} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::window_cells $name] &&
+          [dict get $::window_cells $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement -max_displacement {30 80}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set ::route_log [file join $::reports grt_incremental.log]
   tee -file $::route_log {global_route -end_incremental -allow_congestion}
   if {[route_overflow $::route_log] ne "0"} {
@@ -77,22 +103,24 @@ estimate_parasitics -global_routing
 set first_overflow [route_overflow $log]
 
 # The port budgets are referred to the register nearest the mean arrival, chosen when the SDC is read, so it is
-# read again on the route's parasitics.
-read_sdc $::sdc
-estimate_parasitics -global_routing
+# read again on the route's parasitics, unless the level keeps the choice made on the database as read.
+if {![info exists ::grt_port_reference_on_route] || $::grt_port_reference_on_route} {
+  read_sdc $::sdc
+  estimate_parasitics -global_routing
+}
 report_figures $summary "global route" $first_overflow
 
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set before [llength [$block getInsts]]
 if {$first_overflow == 0} {
   # electrical repair
-  global_route -start_incremental
+  start_window
   repair_design
   legalize_and_reroute
   report_figures $summary "repair_design" -
 
   # setup, then hold with the kit's delay cells, as at the clock tree
-  global_route -start_incremental
+  start_window
   repair_timing -setup -skip_pin_swap -repair_tns 100
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 5 -skip_pin_swap
@@ -104,7 +132,7 @@ if {$first_overflow == 0} {
   # In udp_copy's first run the resizer left 12 setup endpoints at up to -46.9 ps and 2 hold endpoints on
   # scan inputs, for which it inserted no cell (RSZ-0064).
   if {$setup < -24.0 || $hold < 0.0} {
-    global_route -start_incremental
+    start_window
     repair_timing -setup -skip_pin_swap -repair_tns 100
     puts $summary "delay cells inserted by endpoint: [insert_hold_cells grt 1 1]"
     legalize_and_reroute
