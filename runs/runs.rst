@@ -642,3 +642,93 @@ column.
      -
      -
      - Closure, fifth round
+   * - 63
+     - ``udp_copy``
+     - rebuild from the clock tree with its late branch hung (latest register 71.2 to 33.4 ps after the mean at placement), global-route verdict passed with the port reference read again on the route (overflow 0, setup +1.1 ps, hold +3.3 ps, 247 cells), detailed route 18,604 to 0 violations (35 min), eco (2,954 cells, 28 port buffers) with whole reroute clean (32 min), GDS, views
+     - -11.3 routed, +4.4 eco
+     -
+     - -3.7 FF routed, +15.0 FF eco
+     - 0
+     - 0
+     -
+     - Closure, sixth round
+   * - 64
+     - ``udp_copy``
+     - sign-off of run 63 with record: FAIL (clocks only for its unneeded pending row, port-register skew 34.8 ps), slack open
+     - -38.4
+     - -1.603
+     - -3.1 FF
+     -
+     - 0
+     - 7,338
+     - Closure, sixth round
+   * - 65
+     - ``flores_udp``
+     - global-route trial on run 62's tree, port reference read again on the route: 438 hold endpoints within the margin, incremental route congested, whole route still over at iteration 36, stopped
+     - -58.7 first route
+     -
+     - -20.7 FF first route
+     - 0, then over
+     -
+     -
+     - Closure, sixth round
+   * - 66
+     - ``flores_udp``
+     - as run 65 with the reference as read: 351 hold endpoints, incremental route congested, whole route 295 overflow, stopped
+     - -58.7 first route
+     -
+     - -20.7 FF first route
+     - 0, then 295
+     -
+     -
+     - Closure, sixth round
+   * - 67
+     - ``flores_udp``
+     - as run 65 with only new and resized cells legalized in the windows: 422 cells moved up to 46.8 um, incremental route with 11,956 congested cells, stopped
+     - -58.7 first route
+     -
+     - -20.7 FF first route
+     - 0, then over
+     -
+     -
+     - Closure, sixth round
+   * - 68
+     - ``flores_udp``
+     - reference as read and only new and resized cells legalized: 335 cells moved up to 37.5 um, incremental route with 138 congested cells, whole route 301 overflow, stopped
+     - -58.7 first route
+     -
+     - -20.7 FF first route
+     - 0, then 301
+     -
+     -
+     - Closure, sixth round
+   * - 69
+     - ``flores_udp``
+     - tree and global-route trial on run 62's placement, every far clock buffer moved to its loads, twice: first route hold -96.6 ps at the fill registers (303 endpoints), stopped
+     - -55.1 first route
+     -
+     - -96.6 FF first route
+     - 0
+     -
+     -
+     - Closure, sixth round
+   * - 70
+     - ``flores_udp``
+     - as run 69 with the move after the builder only: 32 hold endpoints on the first route, 201 in the window, incremental route congested, whole route 7,995 overflow, stopped
+     - -37.5 first route
+     -
+     - -41.7 FF first route
+     - 0, then 7,995
+     -
+     -
+     - Closure, sixth round
+   * - 71
+     - ``flores_udp``
+     - as run 69, keeping buffers whose loads are spread: 47 hold endpoints on the first route, 82 in the window (92 um legalized), verdict passed (overflow 0, setup +1.6 ps, hold 0.0 ps, 134 cells)
+     - +1.6
+     -
+     - 0.0 FF
+     - 0
+     -
+     -
+     - Closure, sixth round

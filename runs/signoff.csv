@@ -16,15 +16,15 @@ flores_udp,timed_endpoints,41821
 flores_udp,wire_length_um,246065
 udp_copy,bench_copy_gbps,217.6
 udp_copy,bench_first_request_cycles,11
-udp_copy,cell_area_um2,7335.39
+udp_copy,cell_area_um2,7338.35
 udp_copy,core_area_um2,15091.9
 udp_copy,die_area_um2,15702.3
 udp_copy,excepted_endpoints,0
 udp_copy,exceptions,4
-udp_copy,hold_slack_ns,0.012252
+udp_copy,hold_slack_ns,-0.003056
 udp_copy,period_ns,1.176
-udp_copy,power_mw,14.9891
-udp_copy,setup_slack_ns,-0.020316
+udp_copy,power_mw,14.9841
+udp_copy,setup_slack_ns,-0.038413
 udp_copy,synth_cells,41085
 udp_copy,timed_endpoints,63380
-udp_copy,wire_length_um,312972
+udp_copy,wire_length_um,311777

@@ -13,24 +13,25 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-The design is **not signed off**. In the fifth closure round (record
-"Closure, fifth round" under `runs/`) the two descriptor macros of `udp_copy`
-were turned to face each other across their channel, where they had stood
-back to back with 512 nets crossing both, and the eco stage learned to take
-a failing path round hold cells that stand ahead of a fork. `udp_copy` was
-built again from its floorplan (run 60, signed off as run 61): its routed wire
-fell by a fifth, every slew and capacitance check and every port buffer now
-passes, hold meets, and setup misses by 20.3 ps on 13 endpoints behind the
-fill index, where run 54 missed by 131 ps. Its port-register skew misses at
-SS only, by 9.7 ps on 27 registers. The top's figures are still those of
-run 57, built on the views of `udp_copy`'s run 50, before the macros were
-turned. There every setup path in every mode meets, every clock check passes
-and every port meets a buffer, and equivalence, layout, LVS, crossings and
-the bench on the final netlist pass. The top misses hold by 5.4 ps on one scan
-path in shift and capture, 10 pins exceed the slew limit by up to 2.1 ps, and
-the drop at the register files stays at 2.52% against the top's 2.1% share,
-which the locked limits reach by adding the specification's 2.0 mW per
-register file to the model's own 4.7 mW. Every miss stands in
+The design is **not signed off**. In the sixth closure round (record
+"Closure, sixth round" under `runs/`) the tree stage of `udp_copy` hung its
+late branch higher, as the top's already did, and `udp_copy` was built again
+from its tree (run 63, signed off as run 64): every clock check now passes,
+with the port-register skew at 34.8 ps where run 61 had 68.5 ps, and every
+other check passes but slack. Setup misses by 38.4 ps on 125 endpoints behind
+the fill index, because the hung branch came out 24 ps early once routed, and
+one scan path misses hold by 3.1 ps. The top's figures are still those of
+run 57, built on the views of `udp_copy`'s run 50, before the descriptor
+macros were turned to face each other. There every setup path in every mode
+meets, every clock check passes and every port meets a buffer, and
+equivalence, layout, LVS, crossings and the bench on the final netlist pass.
+The top misses hold by 5.4 ps on one scan path in shift and capture, 10 pins
+exceed the slew limit by up to 2.1 ps, and the drop at the register files
+stays at 2.52% against the top's 2.1% share, which the locked limits reach by
+adding the specification's 2.0 mW per register file to the model's own
+4.7 mW. The top could not yet be built on the turned partition: its
+global-route stage fails after the hold repair, with overflow in the west
+strip, in every variant tried (runs 65 to 70). Every miss stands in
 `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
@@ -47,28 +48,26 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -20.3 ps (func SS, `fill_index` through the index compare and two hold delay cells into the entry valid bits, 13 endpoints); meets at TT and FF; hold meets (+12.3 ps) | 60, 61 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -38.4 ps (func SS, `fill_index` through a hold delay cell and the index compare into the descriptor valid and half-written bits, 125 endpoints); meets at TT and FF; hold -3.1 ps FF on one scan path | 63, 64 |
 | clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup meets in every mode and corner; hold -5.4 ps (shift and capture FF, one scan path from a TAP flop); flat timing in the run record | 53, 57 |
-| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | top passes both; `udp_copy` 68.5 ps at SS on 27 registers (fail; 57.6 ps at TT and 51.9 ps at FF pass), clock-pin slew 43.4 ps | 61, 57 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 61, 57 |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 61, 57 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 61, 57, CI |
-| mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 61, 57 |
-| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.3% (top), 4.2% over both | 61, 57 |
+| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; `udp_copy` 34.8 ps skew and 47.0 ps clock-pin slew | 64, 57 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 64, 57 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 64, 57 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 64, 57, CI |
+| mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 64, 57 |
+| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.3% (top), 4.2% over both | 64, 57 |
 | outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.5% at placement (miss), 59.5% at the end | 53, 57 |
-| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW (estimates) | 61, 57 |
-| power | | 15.0 mW `udp_copy` (run 61), 78.0 mW top with the partition of run 50 (run 57), peak workload (estimates) | 61, 57 |
-| cells | about 50,000 placed | 41,085 synthesized and 48,113 placed cells with 7,335 um2 (`udp_copy`, run 61); top 25,220 kit cells and 3,478 um2 (run 57); 73,333 over both levels | 61, 57 |
-| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 60, 53 |
-| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 61, 57 |
-| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on `udp_copy`'s run 60 netlist and the top's run 53 netlist; MBIST with planted faults in a register-file and a descriptor macro passes on the top of run 53 with the partition of run 60; four-state isolation with every always-on flop loaded by scan passed on runs 53 and 50 and was not repeated on run 60 (see the record); the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 60, 61, 53, 57 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: electrical, only for a pending row that no longer fails (since removed), with slack and clocks open (run 61); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 61, 57 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW (estimates) | 64, 57 |
+| power | | 15.0 mW `udp_copy` (run 64), 78.0 mW top with the partition of run 50 (run 57), peak workload (estimates) | 64, 57 |
+| cells | about 50,000 placed | 41,085 synthesized and 48,124 placed cells with 7,338 um2 (`udp_copy`, run 64); top 25,220 kit cells and 3,478 um2 (run 57); 73,344 over both levels | 64, 57 |
+| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 63, 53 |
+| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 64, 57 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on `udp_copy`'s run 63 netlist and the top's run 53 netlist; MBIST with planted faults in a register-file and a descriptor macro passes on the top of run 53 with the partition of run 63; four-state isolation with every always-on flop loaded by scan passed on runs 53 and 50 and was not repeated on the turned partition, since no top is built on it; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 63, 64, 53, 57 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: clocks, only for a pending row that no longer fails (since removed), with slack open (run 64); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 64, 57 |
 
-The `udp_copy` figures come from run 60 (commit d1b726c), whose stages from
-the floorplan to the global route ran at 3 threads in a trial folder and were
-taken into the build, where make runs them at 8, and the top's from commit
-43921df (runs 53 and 57), on the views of `udp_copy`'s run 50. A make from
-this checkout therefore builds the top again.
+The `udp_copy` figures come from run 63 (commit c79d50d), and the top's from
+commit 43921df (runs 53 and 57), on the views of `udp_copy`'s run 50. A make
+from this checkout therefore builds the top again.
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
