@@ -183,6 +183,34 @@ databases stay those of run 63, from commit c79d50d, and make is told not to
 remake its tree, global-route and eco databases (``-o``) until it is built
 again.
 
+The top on run 63's views (run 72, stopped)
+-------------------------------------------
+
+Make then took the top from synthesis on the views of run 63, with commit
+34ef05d, and ``-o`` on ``udp_copy``'s tree, global-route and eco databases.
+The placement came out different from run 62's on the new views, and the tree
+stage moved four buffers after the builder and four after the clock nets'
+repair (among them ``clkbuf_root_0`` by 50.0 um and ``wire2241`` by 84.3 um),
+hung a branch of 510 registers (41.2 to -1.0 ps) and left the partition's
+registers 1.3 ps ahead of the top's. Its hold repair then gave 946 delay
+cells where run 71's tree gave 686, and 491 of them stand west of the
+partition (265 in run 71), beside 265 fill inputs. The fill registers' clock gate
+now takes its clock through a repair buffer (``max_length2242``) where run
+71's took it from ``clkbuf_leaf_2_clk``. The first global route did not clear
+its overflow, almost all of it on the fill nets and their delay cells:
+
+.. code-block:: text
+
+   M3              306416        150444           49.10%             0 /  6 / 8042
+   Total          1427056        487478           34.16%             5 / 15 / 11055
+   [INFO GRT-0018] Total wirelength: 345148 um
+
+The run was stopped in the global-route stage. With 265 delay cells the west
+strip routed (run 71), with 491 it did not, so the fill registers' clock must
+not come out later at FF than the port reference by more than one delay cell
+covers. Which of the tree stage's steps made it later in run 72 was not found
+in this round.
+
 Run 63 and its sign-off (run 64)
 --------------------------------
 
@@ -252,3 +280,15 @@ clock's wires straight, and routed this branch came out some 36 ps earlier
 than that estimate. DRC, LVS, equivalence, structure, electrical, crossings,
 the bench on the final netlist, coverage and mutants pass. The own four-state
 reset passes on run 63's netlist.
+
+What was not run
+----------------
+
+The top was not built on the turned partition, so its figures stay those of
+run 57 on run 50's partition, and flat timing, the isolation check, the
+hand-off views and the timing-model comparison were not run again. The
+moved clock buffers have not been through a detailed route at either level.
+``udp_copy``'s own scan flush, four-state reset and MBIST (with run 53's top)
+pass on run 63's netlist. The SLVT share (4.2% over both levels) and the
+summed drop (VDD 2.53%, VSS 2.48%) were read again with run 64 in place of
+run 61. The margins note was not written again.

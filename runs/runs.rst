@@ -732,3 +732,13 @@ column.
      -
      -
      - Closure, sixth round
+   * - 72
+     - ``flores_udp``
+     - rebuild from synthesis on run 63's views with the buffers moved: tree with 946 delay cells (491 in the west strip), first global route 11,055 overflow in the west strip, stopped
+     -
+     -
+     -
+     - 11,055
+     -
+     -
+     - Closure, sixth round

@@ -29,9 +29,11 @@ The top misses hold by 5.4 ps on one scan path in shift and capture, 10 pins
 exceed the slew limit by up to 2.1 ps, and the drop at the register files
 stays at 2.52% against the top's 2.1% share, which the locked limits reach by
 adding the specification's 2.0 mW per register file to the model's own
-4.7 mW. The top could not yet be built on the turned partition: its
-global-route stage fails after the hold repair, with overflow in the west
-strip, in every variant tried (runs 65 to 70). Every miss stands in
+4.7 mW. The top is not yet built on the turned partition. Its global-route
+stage passed on run 62's placement once the tree stage moved the clock
+buffers that stood north of the partition to their loads (run 71), but the
+rebuild on run 63's views put 491 delay cells into the west strip, and its
+first global route overflowed there (run 72). Every miss stands in
 `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
@@ -66,8 +68,9 @@ Figures from the runs named, which are numbered as in the run table under
 | sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: clocks, only for a pending row that no longer fails (since removed), with slack open (run 64); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 64, 57 |
 
 The `udp_copy` figures come from run 63 (commit c79d50d), and the top's from
-commit 43921df (runs 53 and 57), on the views of `udp_copy`'s run 50. A make
-from this checkout therefore builds the top again.
+commit 43921df (runs 53 and 57), on the views of `udp_copy`'s run 50. The
+tree stage changed after run 63, so a make from this checkout builds
+`udp_copy` again from its tree and then the top.
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
@@ -77,10 +80,11 @@ estimates, and so are the power and drop figures. Open items stand in
 
 Release 1.0 is not made. Neither level signs off, and a release run
 (`signoff run --release`) would list every row of `signoff/pending`: at
-`udp_copy` slack and clocks, at the top slack, electrical, the
-drop and levels, and the own checks of flat timing and utilization. The
-margins note (`doc/margins.rst`, written by `scripts/margins_note.py`) gives
-the figures of runs 57 and 61, with flat timing from runs 57 and 54. The hand-off views (`make handoff`) were
+`udp_copy` slack, at the top slack, electrical, the drop and levels, and the
+own checks of flat timing and utilization. The margins note
+(`doc/margins.rst`, written by `scripts/margins_note.py`) gives the figures
+of runs 57 and 61, with flat timing from runs 57 and 54, and was not written
+again for run 64. The hand-off views (`make handoff`) were
 last built from the finished databases of runs 47 and 41 and have not been
 built again for this round.
 
