@@ -394,6 +394,15 @@ tree builder would clock them on a separate tree well ahead of the flops. Each
 macro then gets a BUFx8 beside its pins, fed from the ungated net that brings
 the pins nearest to the mean arrival at the flops.
 
+The builder places its buffers on the tree's topology, and one that falls on
+the partition or a macro ends on the nearest free row. A buffer whose loads
+lie together more than 40 um from it is moved to their centre, so that the
+distance is covered by a single wire with a single load. A branch whose
+registers arrive more than 40 ps after the mean is then fed from a net up to
+three levels higher in the same tree. Both levels do this, because sign-off
+holds every register that a port reaches within 58.8 ps of their mean, and in
+``udp_copy`` nearly every register is one through ``tc_reset``.
+
 In the top, ``udp_copy`` is clocked through the copy-engine clock gate, whose
 clock input is fed straight from the ``clk`` port. The partition's registers
 sit their own insertion delay behind its pin, the middle of the shortest and
