@@ -208,8 +208,15 @@ its overflow, almost all of it on the fill nets and their delay cells:
 The run was stopped in the global-route stage. With 265 delay cells the west
 strip routed (run 71), with 491 it did not, so the fill registers' clock must
 not come out later at FF than the port reference by more than one delay cell
-covers. Which of the tree stage's steps made it later in run 72 was not found
-in this round.
+covers. A trial of the tree stage on run 72's placement without the second
+move (run 73) gave 996 delay cells, 494 of them west of the partition, and
+the same repair buffer ahead of the fill registers' clock gate, so the second
+move is not the cause. In run 71's tree the gate hung straight from
+``clkbuf_leaf_2_clk``, which stands at (103.9, 78.0) um, about 100 um from the
+strip, and on run 72's placement that net was long enough for the clock nets'
+repair to buffer it. The next step is to give the fill registers' gate its
+own feed, as the macros and the partition's gate get, aimed at the port
+reference rather than the mean.
 
 Run 63 and its sign-off (run 64)
 --------------------------------

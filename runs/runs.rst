@@ -742,3 +742,13 @@ column.
      -
      -
      - Closure, sixth round
+   * - 73
+     - ``flores_udp``
+     - tree-stage trial on run 72's placement without the move after the clock nets' repair: 996 delay cells, 494 west of the partition, fill clock gate still behind a repair buffer, stopped
+     -
+     -
+     - -4.7 FF tree
+     -
+     -
+     -
+     - Closure, sixth round
