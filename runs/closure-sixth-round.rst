@@ -2,11 +2,11 @@ Closure, sixth round
 ====================
 
 This round took ``udp_copy``'s port-register skew at its cause in the tree
-stage, built ``udp_copy`` again from the tree, and made the top's global-route
-stage hold the west strip's routing through its repair windows, so that the
-top could be built on the partition with the facing descriptor macros. Runs
-were on 15 cores, with routing at 12 threads and the other stages at 8 (trials
-at 6).
+stage, built ``udp_copy`` again from the tree, and worked on the top's
+global-route stage, which had stopped run 62, so that the top could be built
+on the partition with the facing descriptor macros. The top was not built in
+this round. Runs were on 15 cores, with routing at 12 threads and the other
+stages at 8 (trials at 6 or 8).
 
 Late branches in ``udp_copy``
 -----------------------------
@@ -47,10 +47,12 @@ that ended in congestion. Four trials took the stage again on run 62's tree
 (on run 60's views, 6 threads), each changing one cause found in the one
 before. The first route is the same in all of them: no overflow after 13 of
 its extra iterations, 292,167 um, setup -58.7 ps at SS and 132 endpoints short
-of hold at FF. Of the 133 hold misses on that route, 105 are arbiter queue
-registers fed from ``copy/walk_data``, and the worst (-20.7 ps) is a scan path
-from the TAP into ``bypass.select_early``. The resizer repairs all but four
-of them on that route (-15.0 ps at ``regfile.bank[2].copy_a.bist_addr_q[3]``).
+of hold at FF (206 with the reference read again on the route). Of those
+hold misses 105 are arbiter queue registers fed from ``copy/walk_data``, and
+the worst (-20.7 ps) is a scan path from the TAP into
+``bypass.select_early``. A probe on that route, outside any window, showed
+the resizer repairing all but four of them (-15.0 ps at
+``regfile.bank[2].copy_a.bist_addr_q[3]``).
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +108,9 @@ by itself.
 The late arbiter registers
 --------------------------
 
-The 105 arbiter hold misses have one clock leaf in common. On the first route
-at FF the leaf ``clkbuf_leaf_180_clk_regs`` adds 101.5 ps, and its registers
-see the clock at 282.3 ps against a mean of 190 ps:
+The worst arbiter hold miss shows the cause. On the first route at FF the
+leaf ``clkbuf_leaf_180_clk_regs`` adds 101.5 ps, and its registers see the
+clock at 282.3 ps against a mean of 190 ps:
 
 .. code-block:: text
 
@@ -118,9 +120,9 @@ see the clock at 282.3 ps against a mean of 190 ps:
    -19.1   slack (VIOLATED)
 
 ``wire2255`` stands at (165.1, 78.0) um, on the first row north of the
-partition, and drives 17 leaf buffers in the east strip 113 um away on
-average. Thirteen of the top's clock buffers stand so, on that row, with
-their loads 60 to 113 um away. The tree builder places a buffer on its tree's
+partition, and drives the 17 leaf buffers of the east strip's queues, whose
+centre lies 113 um away. Thirteen of the top's clock buffers have a load more
+than 60 um away, nine of them on that row. The tree builder places a buffer on its tree's
 topology, which falls on the partition, and the legalizer puts it on the
 nearest row. The placement estimate counts the wire to the loads straight and
 shows nothing late, so the tree stage's late-branch step does not see it.

@@ -114,12 +114,13 @@ proc flop_mean {} {
 set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
 
 # The builder places each buffer on its tree's topology, and where that falls on a partition or a macro the buffer
-# ends at the nearest row. In run 62 thirteen of the top's buffers stood north of the partition with their loads
-# 60 to 113 um away, one of them (wire2255) driving 17 leaves in the east strip, and at FF on global-route
-# parasitics the farthest leaf's registers arrived 92 ps after the mean, which left 105 arbiter queue registers
-# short of hold. Such buffers are moved to their loads before the late branches are judged, and the clock nets'
-# repair buffers again after it. A buffer whose loads are spread further than it stands from them stays, because
-# moved to their centre it left the fill registers 96.6 ps short of hold at the first route (run 69).
+# ends at the nearest row. In run 62 nine of the top's buffers stood on the row north of the partition with loads
+# more than 60 um away, one of them (wire2255) driving the 17 leaves of the east strip, and at FF on global-route
+# parasitics the registers of one of those leaves arrived 92 ps after the mean, where 105 arbiter queue registers
+# were short of hold. Such buffers are moved to their loads before the late branches are judged, and again after
+# the clock nets' repair, which adds buffers of its own. A buffer whose loads are spread further than it stands
+# from them stays, because moved to their centre it left the fill registers 96.6 ps short of hold at the first
+# route (run 69).
 move_clock_buffers_to_loads 40
 estimate_parasitics -placement
 
