@@ -216,9 +216,15 @@ the same repair buffer ahead of the fill registers' clock gate, so the second
 move is not the cause. In run 71's tree the gate hung straight from
 ``clkbuf_leaf_2_clk``, which stands at (103.9, 78.0) um, about 100 um from the
 strip, and on run 72's placement that net was long enough for the clock nets'
-repair to buffer it. The next step is to give the fill registers' gate its
-own feed, as the macros and the partition's gate get, aimed at the port
-reference rather than the mean.
+repair to buffer it. A tree-stage trial on run 72's placement (run 74) hung
+the gate from the nearest net of the ungated tree that kept its registers
+within 30 ps of the mean. Every net within 150 um of the gate is a leaf,
+which took the fill registers to 490 to 516 ps against a mean of 321.2 ps, and
+the first that served (``delaynet_3_clk``, 161.5 um away, 337.1 ps) is
+further than the gate's own feed. The tree has no net near the west strip
+above its leaves, so the next step is a feed of the gate's own, a buffer
+chain from the root along the strip, aimed at the port reference rather than
+the mean.
 
 Run 63 and its sign-off (run 64)
 --------------------------------

@@ -752,3 +752,13 @@ column.
      -
      -
      - Closure, sixth round
+   * - 74
+     - ``flores_udp``
+     - tree-stage trial on run 72's placement hanging the fill registers' clock gate from the nearest ungated net within 30 ps of the mean: every net within 150 um is a leaf (490 to 516 ps), the first that served 161.5 um away, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure, sixth round
