@@ -222,9 +222,11 @@ within 30 ps of the mean. Every net within 150 um of the gate is a leaf,
 which took the fill registers to 490 to 516 ps against a mean of 321.2 ps, and
 the first that served (``delaynet_3_clk``, 161.5 um away, 337.1 ps) is
 further than the gate's own feed. The tree has no net near the west strip
-above its leaves, so the next step is a feed of the gate's own, a buffer
-chain from the root along the strip, aimed at the port reference rather than
-the mean.
+above its leaves. Repeaters every 40 um on the clock nets' long wires (run
+75, 54 buffers in 25 nets) brought the delay cells west of the partition only
+from 494 to 452, with 1,113 in all. The next step is a feed of the gate's
+own, a buffer chain from the root along the strip, aimed at the port
+reference rather than the mean.
 
 Run 63 and its sign-off (run 64)
 --------------------------------

@@ -762,3 +762,13 @@ column.
      -
      -
      - Closure, sixth round
+   * - 75
+     - ``flores_udp``
+     - tree-stage trial on run 72's placement with clock repeaters every 40 um (54 buffers in 25 nets): 1,113 delay cells, 452 west of the partition, stopped
+     -
+     -
+     - -1.3 FF tree
+     -
+     -
+     -
+     - Closure, sixth round
