@@ -18,6 +18,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 
+# Nets that the repair changes or adds are estimated from placement, while the others keep their extracted
+# parasitics. Without a source, a changed net kept its old extracted wire and a new one had none. A scan path of
+# udp_copy whose far loads the design repair had buffered still read its 18 fF wire and met hold by 34.7 ps, and
+# once routed again it missed by 3.1 ps (run 64).
+est::set_parasitics_src placement
+
 # pins of every signal net, to find the nets that the repair touches
 proc net_pins {} {
   set pins [dict create]
@@ -116,6 +122,14 @@ buffer_slow_clock_pins 55 eco
 # one net of the top still came out 2 ps over (run 57).
 repair_design -slew_margin 30 -cap_margin 20
 buffer_long_wires 256 eco
+
+# Buffers at the ports follow the design repair, so that only the ports it left bare get one, and come ahead of
+# the timing repair, which has to see them. At placement, 739 of them took the top's west strip and the global
+# route overflowed by 41,174 (run 51). Added after the timing repair, the 28 of udp_copy put 29.5 ps on the path
+# from fill_index[1] and a slower edge into its delay cell, and the path missed by 38.4 ps (run 64).
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts $file "port buffers added: [buffer_ports_once BUFx2_ASAP7_75t_L]"
+
 repair_timing -setup -skip_pin_swap
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
@@ -132,11 +146,6 @@ if {[llength $::blocks] > 0} {
 foreach corner {slow fast} {
   puts $file "repaired $corner setup [worst max $corner], hold [worst min $corner]"
 }
-
-# Buffers at the ports come last, where only the ports that repair left bare need one. At placement, 739 of
-# them took the top's west strip and the global route overflowed by 41,174 (run 51).
-source [file join [file dirname [info script]] port_buffers.tcl]
-puts $file "port buffers added: [buffer_ports_once BUFx2_ASAP7_75t_L]"
 
 # Cells that the repair left alone are locked while the others are legalized. The resizer marks its new cells
 # PLACED too, so locking every placed cell legalized nothing and left 5 overlaps and 1,037 cells off the sites.
