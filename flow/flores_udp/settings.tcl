@@ -32,6 +32,14 @@ set ::macro_m6_pitch 8.64
 # placement
 set ::place_density 0.60
 
+# clock tree
+# The fill gate stands in the west strip, more than 100 um from any net of the tree above the leaves (run 74).
+# Its registers are aimed 15 ps ahead of the mean at FF. Run 71 put them 3.5 ps ahead, and each fill input took
+# one delay cell. Run 72 put them 10 ps behind, and 491 delay cells filled the strip. Aimed 8 ps ahead, they
+# came out 1.3 ps behind once the tree stage had ended, and 364 (run 76).
+set ::fed_clock_gates {fill_input.gate_beat.u_icg}
+set ::feed_lead 15.0
+
 # routing
 set ::pin_layers_horizontal {M4 M6}
 set ::pin_layers_vertical {M5 M7}

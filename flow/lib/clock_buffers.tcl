@@ -200,3 +200,204 @@ proc move_clock_buffers_to_loads {limit_um} {
   }
   return $moved
 }
+
+# A clock gate far from every net of the tree, as the top's fill gate in its west strip is, gets a feed of its
+# own: a chain of buffers at most spacing_um apart from the ungated net that brings its registers closest to
+# lead_ps before the mean at FF. Left to the builder, its registers came after the mean at FF and before it at
+# SS, since the long leaf wire weighs more at FF, and every fill input took two delay cells (run 72).
+proc mean_early_arrival {insts} {
+  set sum 0.0
+  set count 0
+  foreach inst $insts {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : ""}]
+}
+
+proc remove_unloaded_clock_buffers {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    utl::report "clock buffer [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# where a clock net starts: its driver, or its port
+proc clock_net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc build_clock_feed {tap pin count prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  lassign [clock_net_source $tap] from_x from_y
+  lassign [[$pin getInst] getLocation] to_x to_y
+
+  # along the driver's row first, then along the gate's column
+  set across [expr {abs($to_x - $from_x)}]
+  set length [expr {$across + abs($to_y - $from_y)}]
+  set net $tap
+  set cells {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set step [expr {$length * $index / ($count + 1)}]
+    if {$step <= $across} {
+      set x [expr {$from_x + ($to_x > $from_x ? $step : -$step)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($step - $across)}]
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend cells $buffer
+    set net $output
+  }
+  $pin connect $net
+  return $cells
+}
+
+proc remove_clock_feed {pin cells} {
+  $pin disconnect
+  foreach buffer [lreverse $cells] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# clock nets driven by a buffer with no gate or mux above it, and no macro on them
+proc ungated_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {$driver eq "NULL" || $macro || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set ungated 1
+    set above [[$driver findITerm A] getNet]
+    while {$above ne "NULL" && [llength [$above getBTerms]] == 0} {
+      set source NULL
+      foreach iterm [$above getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "NULL" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+        set ungated 0
+        break
+      }
+      set above [[$source findITerm A] getNet]
+    }
+    if {$ungated && $above ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc feed_clock_gate {gate_name port_net lead_ps spacing_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 43 "clock gate $gate_name is missing"
+  }
+  set pin [$gate findITerm CLK]
+  set registers [clock_sinks [[$gate findITerm GCLK] getNet]]
+  estimate_parasitics -placement
+  set everything [clock_sinks $port_net]
+  set target [expr {[mean_early_arrival $everything] - $lead_ps}]
+  set late_mean [mean_arrival $everything]
+  set before [mean_early_arrival $registers]
+  set below [expr {$before - [get_property [get_pins $gate_name/CLK] arrival_min_rise]}]
+
+  set old [$pin getNet]
+  $pin disconnect
+  remove_unloaded_clock_buffers $old
+
+  # The eight nets that a chain would bring closest to the target, at about 0.43 ps/um at FF (75 ps over 174 um
+  # in run 76), are tried, the clock port's own net among them. Each buffer more or less in a chain moves the
+  # registers some 10 ps at FF, so one either side of the count that keeps every wire within spacing_um is tried
+  # too.
+  set candidates {}
+  lassign [$gate getLocation] gate_x gate_y
+  foreach tap [concat [list $port_net] [ungated_clock_nets]] {
+    set arrival 0.0
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
+      }
+    }
+    lassign [clock_net_source $tap] x y
+    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+    set error [expr {abs($arrival + 0.43 * $distance + $below - $target)}]
+    lappend candidates [list $tap $distance $error]
+  }
+  set candidates [lrange [lsort -real -index 2 $candidates] 0 7]
+
+  set best ""
+  set best_error 1e18
+  foreach candidate $candidates {
+    lassign $candidate tap distance
+    set fewest [expr {max(0, int(ceil($distance / $spacing_um)) - 1)}]
+    for {set count [expr {max(0, $fewest - 1)}]} {$count <= $fewest + 1} {incr count} {
+      set cells [build_clock_feed $tap $pin $count clkbuf_feed_try]
+      estimate_parasitics -placement
+      set error [expr {abs([mean_early_arrival $registers] - $target)}]
+      if {$error < $best_error} {
+        set best [list $tap $count]
+        set best_error $error
+      }
+      remove_clock_feed $pin $cells
+    }
+  }
+  lassign $best best count
+  set cells [build_clock_feed $best $pin $count clkbuf_feed]
+  estimate_parasitics -placement
+  utl::report [format "%s fed from %s through %d buffers: registers at FF %.1f ps, were %.1f, target %.1f; at SS %.1f ps against the mean of %.1f" \
+    $gate_name [$best getName] [llength $cells] [mean_early_arrival $registers] $before $target \
+    [mean_arrival $registers] $late_mean]
+  return $cells
+}

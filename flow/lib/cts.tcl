@@ -5,7 +5,7 @@ set ::corners {slow fast}
 load_stage placed
 set block [ord::get_db_block]
 
-# clock pins of registers and macros, and the branch above them
+# clock pins of registers and macros
 # The register-file macros have two, wclk and rclk.
 proc clock_pins {inst} {
   set iterms {}
@@ -16,31 +16,6 @@ proc clock_pins {inst} {
     }
   }
   return $iterms
-}
-
-proc clock_branch {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      return root
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    # a cell without an A pin (the test clock mux) starts a branch of its own
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return [$inst getName]
-    }
-    set net [$input getNet]
-  }
 }
 
 # The middle of the partition's shortest and longest rising insertion delay, from its slow view
@@ -131,22 +106,7 @@ estimate_parasitics -placement
 hang_late_branches $port_net 40
 set mean_arrival [flop_mean]
 
-# nets of the ungated branch that drive clock buffers or flops
-set taps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [clock_branch $driver] eq "root"} {
-    lappend taps $net
-  }
-}
+set taps [ungated_clock_nets]
 if {[llength $hung] > 0 && [llength $taps] == 0} {
   utl::error FLW 40 "no net of the ungated clock to hang the macros on"
 }
@@ -315,6 +275,14 @@ connect_supplies
 estimate_parasitics -placement
 repair_clock_nets
 move_clock_buffers_to_loads 40
+
+# clock gates beyond the tree's reach
+if {[info exists ::fed_clock_gates]} {
+  foreach gate $::fed_clock_gates {
+    feed_clock_gate $gate $port_net $::feed_lead 40
+  }
+  connect_supplies
+}
 
 # The port budgets are referred to the register nearest the mean arrival, which is chosen when the SDC is read.
 # Read before the macros were hung and the root delay added, the choice made the top's fill inputs look early
