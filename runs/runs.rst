@@ -772,3 +772,23 @@ column.
      -
      -
      - Closure, sixth round
+   * - 76
+     - ``flores_udp``
+     - tree-stage trials on run 72's placement with the fill clock gate fed by a chain of its own (76a to 76c), global route on 76c: every fill input one delay cell (265 west of the partition, 734 in all), verdict passed (overflow 0, setup +2.3 ps, hold +5.0 ps, 190 cells)
+     - +2.3
+     -
+     - +5.0 FF
+     - 0
+     -
+     -
+     - Closure, seventh round
+   * - 77
+     - ``udp_copy``
+     - eco stage alone on run 63's routed database with the port buffers ahead of the timing repair and changed nets estimated from placement: 22 setup endpoints found, repaired to setup +0.5 ps and hold +15.0 ps, 2,833 cells, not routed
+     - +0.5 eco
+     -
+     - +15.0 FF eco
+     -
+     -
+     -
+     - Closure, seventh round

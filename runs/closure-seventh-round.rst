@@ -1,0 +1,152 @@
+Closure, seventh round
+======================
+
+This round gave the top's fill clock gate a feed of its own, found why the
+eco stage's repair did not hold once the stage had routed again, built
+``udp_copy`` again from its tree with both fixes, and built the top on it.
+Runs were on 15 cores, with routing at 12 threads and the other stages at 8
+(trials at 4 or 8).
+
+The fill clock gate (run 76)
+----------------------------
+
+The fill registers' clock gate stands in the west strip, at (2.8, 26.5) um,
+more than 100 um from any net of the tree above the leaves (run 74). In run
+72 the builder fed it from ``clknet_leaf_2_clk`` at (106.4, 78.0) um through
+a repair buffer (``max_length2242``) and some 150 um of wire. The fill
+registers then arrived at the mean at SS but 10 ps after it at FF, since
+that long wire weighs more at FF than the buffers of the rest of the tree.
+Each fill input's hold check counts from the port reference register, early
+at FF, to a fill register, late at FF, so every input took two delay cells,
+and the strip, 5.4 um wide, could not hold them:
+
+.. code-block:: text
+
+   CHAIN fill_input.gate_beat.u_icg ICGx2_ASAP7_75t_L at 2.808 26.46 CLK SS 224.6 FF 129.9 net net2242 loads 2
+   CHAIN max_length2242 BUFx16f_ASAP7_75t_SL at 104.274 78.03 A SS 159.4 FF 84.2 net clknet_leaf_2_clk loads 5
+   FILLREGS 263 SS 349.159698..354.918915 FF 192.395538..195.507294
+   MEAN SS 350.26838159957884 FF 184.05917796570387
+
+The tree stage now takes the gate off its net once the clock nets are
+repaired, removes the buffers that are left without loads, and feeds the
+gate through a chain of buffers from the net of the ungated tree that brings
+the fill registers nearest a target at FF. The stage tries the eight nets
+that a chain would bring closest, each with three buffer counts. Run 76
+took the tree stage three times on run 72's placement and run 63's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - feed
+     - fill registers, FF (mean)
+     - fill registers, SS (mean)
+     - delay cells, strip / all
+   * - run 72
+     - ``clknet_leaf_2_clk``, repair buffer
+     - 192.4 to 195.5 ps (184.1)
+     - 349.2 to 354.9 ps (350.3)
+     - 491 / 946
+   * - run 76a, 8 ps ahead, eight nearest nets
+     - ``clknet_0_clk``, 4 buffers
+     - 185.0 to 186.5 ps (184.2)
+     - 350.2 to 352.8 ps (352.1)
+     - 373 / 845
+   * - run 76b, 15 ps ahead, same choice of nets
+     - ``clknet_0_clk``, 4 buffers
+     - as 76a
+     - as 76a
+     - as 76a
+   * - run 76c, 15 ps ahead, nets chosen by estimate
+     - ``clknet_0_clk``, 3 buffers
+     - 174.1 to 175.7 ps (183.6)
+     - 328.3 to 331.0 ps (350.9)
+     - 265 / 734
+
+In run 76a the target (8 ps ahead of the mean of the gate's tree) came out
+1.3 ps after the mean of all registers once the stage had ended, and 108 fill
+inputs still took two delay cells. Run 76b, with the target 15 ps ahead,
+picked the same chain, because the eight nearest nets held none that could
+come earlier. Run 76c chooses the nets by an estimate of the chain's delay
+(0.43 ps/um at FF, from run 76a) and tries one buffer fewer, and every fill
+input took exactly one delay cell, as in run 71. The registers are 25 ps
+ahead of the mean at SS, within the port-register skew limit of 58.8 ps.
+
+The global-route stage on run 76c's tree passed its verdict after one
+window:
+
+.. code-block:: text
+
+   global route     overflow 0, setup SS -62.5 ps (arbiter.g_walker[2].u_queue.head_data[86]$_SDFFE_PP0P_/D), hold FF -34.8 ps (bypass.select_early[40]$_DFF_P_/SI), endpoints missing setup 96, hold 103
+   repair_timing    overflow -, setup SS 2.3 ps (alu.b[61]$_DFF_P_/D), hold FF -28.8 ps (bypass.select_early[57]$_DFF_P_/SI), endpoints missing setup 0, hold 4
+   second round     overflow -, setup SS 2.3 ps (alu.b[61]$_DFF_P_/D), hold FF 5.0 ps (opnd_data[90]), endpoints missing setup 0, hold 0
+   final route      overflow 0, setup SS 2.3 ps (alu.b[61]$_DFF_P_/D), hold FF 5.0 ps (opnd_data[90]), endpoints missing setup 0, hold 0
+   detailed routing may start
+
+The stage took 190 cells. The feed's trials cost the tree stage about 17
+minutes, 24 parasitic estimates of the whole top.
+
+The eco stage's repair (run 77)
+-------------------------------
+
+Run 64 found setup -38.4 ps into ``u_desc_table.written_low[49]`` and hold
+-3.1 ps on one scan path of ``udp_copy``, where the eco stage had read setup
++4.4 ps and hold +15.0 ps after its repair. Both paths were timed at SS and
+FF on the extracted parasitics of run 63's routed database and of its eco
+database.
+
+The capture clock of ``written_low[49]`` moved by 1.7 ps between the two, so
+the whole reroute's clock wires are not the cause. The data path is 44.8 ps
+longer. The eco stage added its 28 port buffers after its timing repair, so
+the repair never saw them:
+
+.. code-block:: text
+
+   routed database                              eco database
+    470.40  801.03 v input external delay        470.40  802.31 v input external delay
+      8.99  810.02 v fill_index[2] (in)            2.07  804.39 v fill_index[1] (in)
+                                                  29.45  833.84 v port_buffer_fill_index_1_/Y (BUFx2_ASAP7_75t_L)
+     34.33  844.35 v _39755_/Y (BUFx2_ASAP7_75t_SL) 35.55 869.39 v _39764_/Y (BUFx2_ASAP7_75t_SL)
+     89.38  933.72 v hold4761/Y (HB4xp67_ASAP7_75t_L) 104.46 973.85 v hold7119/Y (HB4xp67_ASAP7_75t_L)
+      9.21   slack (MET)                         -38.41   slack (VIOLATED)
+
+On the scan path from ``extent[3]`` into
+``u_desc_table.g_slot[1].data_q[68]/SI`` the clock arrivals are equal to
+0.3 ps, and the launching flop's output is 31 ps faster on the eco database.
+The design repair had given the net's far loads a buffer, which left the
+flop driving a 6 um net, but the stage had set no parasitics source, so the
+changed net kept its old extracted wire of 18 fF and new nets got none
+(EST-0027). A probe that ran the same repair on run 63's routed database
+read the net so, and again with placement estimates for changed nets:
+
+.. code-block:: text
+
+   no source            Wire capacitance: 18.07-17.96   QN 62.45 ps   slack 34.74 (MET)
+   placement estimates  Wire capacitance: 2.84-2.84     QN 37.21 ps   slack 2.21 (MET)
+
+The eco stage now buffers the bare ports after the design repair and ahead
+of the timing repair, and estimates the nets that it changes from placement
+while the others keep their extracted parasitics. The stage alone, run on
+run 63's routed database with both changes (4 threads, no route after it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - eco stage on run 63's routed database
+     - run 63
+     - run 77
+   * - routed setup SS / hold FF
+     - -11.3 / -3.7 ps
+     - -11.3 / -3.7 ps
+   * - port buffers
+     - 28, after the repair
+     - 30, before the timing repair
+   * - setup endpoints found by the repair
+     - 11
+     - 22, worst -17.6 ps
+   * - repaired setup SS / hold FF
+     - +4.4 / +15.0 ps
+     - +0.5 / +15.0 ps
+   * - cells added
+     - 2,954
+     - 2,833
