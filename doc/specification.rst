@@ -409,6 +409,14 @@ sit their own insertion delay behind its pin, the middle of the shortest and
 longest clock-tree path in its slow view (328 ps at SS). The top's register
 tree therefore starts behind a chain of BUFx12 at its root, one buffer added
 at a time until the mean arrival at the top's flops meets the partition's.
+The fill registers' clock gate stands in the west strip, more than 100 um from
+any net of the tree above the leaves. It is fed through a chain of BUFx8 of its
+own from the ungated net, and with the buffer count, that bring the fill
+registers 15 ps ahead of the mean arrival at FF. Every fill input then needs a
+single delay cell for hold against the port reference, where a long leaf wire
+put the registers after the mean at FF and two delay cells on each input, more
+than the strip holds.
+
 Hold cells from the kit's HB delay cells are then added with a 5 ps margin,
 because hold inside the partition reads a few picoseconds worse in flat timing
 than alone.
