@@ -136,6 +136,11 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 set_dont_use $delay_cells
 
+# The hold repair's cells load nets that they share with setup paths. In udp_copy they took the port buffer of
+# walk_ready[0] from 2.1 to 8.2 fF and the clock gate enable behind it from +7.7 to -19.5 ps (run 78), so setup
+# is repaired once more, which there cost no hold.
+repair_timing -setup -skip_pin_swap
+
 set added [insert_hold_cells eco 1 1]
 puts $file "delay cells inserted by endpoint: $added"
 # The top's scan inputs get a wider margin than its other endpoints. Under 15 ps there were 646 of them on the
