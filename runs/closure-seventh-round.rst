@@ -150,3 +150,40 @@ run 63's routed database with both changes (4 threads, no route after it):
    * - cells added
      - 2,954
      - 2,833
+
+``udp_copy`` built again (runs 78 and 79)
+-----------------------------------------
+
+Make took ``udp_copy`` from its tree at commit 22c9b95 (run 78). The tree
+stage moved five buffers to their loads, hung the same late branch of 52
+registers (49.2 to 12.2 ps after the mean) and added 2,878 delay cells. The
+global-route stage passed after one window (overflow 0, setup +0.5 ps, hold
++5.0 ps, 173 cells), and detailed routing went from 18,831 to 0 violations
+in 31.5 minutes (308,078 um). The eco stage read routed setup -14.9 ps and
+hold -3.3 ps, buffered 26 bare ports ahead of its timing repair, and left:
+
+.. code-block:: text
+
+   repaired slow setup -19.5 ps at g_walker[0].u_walker.u_fixed_gate.u_icg/ENA, hold 23.7 ps at u_start_address.stage2_hi[17]$_DFF_P_/SI
+   repaired fast setup 285.6 ps at g_walker[2].u_walker.request[39]$_DFFE_PP_/D, hold 15.0 ps at g_walker[2].u_walker.bound_hi[27]$_DFF_P_/D
+
+The setup repair had ended at +2.3 ps. The same stage run again on run 78's
+routed database, with the path to that clock gate's enable reported after
+each repair, showed the cause. The enable comes from ``walk_ready[0]`` through
+the new port buffer, and the hold repair's cells on the buffer's other loads
+took its load from 2.1 to 8.2 fF:
+
+.. code-block:: text
+
+   after the setup repair
+     3    2.12   18.98   32.42  855.20 ^ port_buffer_walk_ready_0_/Y (BUFx2_ASAP7_75t_L)
+                                  7.73   slack (MET)
+   after the hold repair
+     3    8.21   56.27   47.32  870.10 ^ port_buffer_walk_ready_0_/Y (BUFx2_ASAP7_75t_L)
+                                -19.54   slack (VIOLATED)
+
+The eco stage now repairs setup once more after its hold repair. On run 78's
+routed database that pass found one endpoint, resized three cells and left
+setup +3.8 ps at SS and hold +15.0 ps at FF. Run 78 was stopped in its
+whole reroute, and make took the eco stage again with the second pass at
+commit 6a05c13 (run 79).

@@ -792,3 +792,13 @@ column.
      -
      -
      - Closure, seventh round
+   * - 78
+     - ``udp_copy``
+     - make from the tree at commit 22c9b95: 2,878 delay cells in the tree, global route passed (overflow 0, +0.5 ps, +5.0 ps, 173 cells), detailed route 18,831 to 0 in 31.5 min, eco stage left setup -19.5 ps at a clock gate enable after its hold repair; stopped in the whole reroute
+     - -19.5 eco
+     -
+     - +15.0 FF eco
+     - 0
+     - 0
+     -
+     - Closure, seventh round
