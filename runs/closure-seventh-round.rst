@@ -187,3 +187,26 @@ routed database that pass found one endpoint, resized three cells and left
 setup +3.8 ps at SS and hold +15.0 ps at FF. Run 78 was stopped in its
 whole reroute, and make took the eco stage again with the second pass at
 commit 6a05c13 (run 79).
+
+In run 79 the eco stage repaired to setup +3.8 ps at SS and hold +15.0 ps at
+FF (2,869 cells, 26 port buffers), and the whole reroute ended clean in 33.5
+minutes (312,170 um).
+
+Run 81 signed run 79 off with a record. Every check passed but slack, which
+failed only because its pending row no longer failed: setup +3.5 ps, hold
++9.5 ps, every clock check and the drop within their limits. The row was
+removed, and run 82 signed the same database off again.
+
+The top on the turned partition (run 80)
+----------------------------------------
+
+Make rebuilt the top from synthesis on run 79's views at commit 20d5228. The
+tree stage fed the fill gate straight from the ``clk`` port's net through six
+buffers along the north edge and down the strip, with the fill registers at
+182.8 to 185.0 ps at FF (mean 194.0) and 350.7 to 353.9 ps at SS (mean
+370.8). Each fill input took one delay cell (265 west of the partition, 783
+in the tree stage in all). The global-route stage passed after one window
+(overflow 0, setup +0.3 ps, hold +5.1 ps, 261 cells), detailed routing went
+from 12,829 to 0 violations in 25 minutes (244,680 um), and the eco stage
+read routed setup -12.1 ps and hold +1.4 ps and repaired to +2.6 ps and
++5.1 ps (466 cells, 31 port buffers, 227 scan inputs given a delay cell).
