@@ -1,30 +1,30 @@
 name,figure,value
 flores_udp,bench_copy_gbps,217.6
 flores_udp,bench_first_request_cycles,11
-flores_udp,cell_area_um2,3478.44
+flores_udp,cell_area_um2,3522.81
 flores_udp,core_area_um2,27589
 flores_udp,die_area_um2,28354.7
-flores_udp,excepted_endpoints,1813
+flores_udp,excepted_endpoints,1825
 flores_udp,exceptions,32
-flores_udp,hold_slack_ns,-0.005429
+flores_udp,hold_slack_ns,-0.003177
 flores_udp,max_delays_ns,1.176
 flores_udp,period_ns,1.176
-flores_udp,power_mw,77.9947
-flores_udp,setup_slack_ns,0.00991
+flores_udp,power_mw,62.8264
+flores_udp,setup_slack_ns,-0.001905
 flores_udp,synth_cells,24180
 flores_udp,timed_endpoints,41821
-flores_udp,wire_length_um,246065
+flores_udp,wire_length_um,244334
 udp_copy,bench_copy_gbps,217.6
 udp_copy,bench_first_request_cycles,11
-udp_copy,cell_area_um2,7338.35
+udp_copy,cell_area_um2,7330.65
 udp_copy,core_area_um2,15091.9
 udp_copy,die_area_um2,15702.3
 udp_copy,excepted_endpoints,0
 udp_copy,exceptions,4
-udp_copy,hold_slack_ns,-0.003056
+udp_copy,hold_slack_ns,0.009521
 udp_copy,period_ns,1.176
-udp_copy,power_mw,14.9841
-udp_copy,setup_slack_ns,-0.038413
+udp_copy,power_mw,14.9877
+udp_copy,setup_slack_ns,0.003543
 udp_copy,synth_cells,41085
 udp_copy,timed_endpoints,63380
-udp_copy,wire_length_um,311777
+udp_copy,wire_length_um,312171
