@@ -1,13 +1,13 @@
 FLORES-UDP margins
 ==================
 
-The figures below come from runs 57 and 61, flat timing from 57 and 54, of the run table and were written from their sign-off
+The figures below come from runs 79, 80, 82 and 83 of the run table and were written from their sign-off
 reports and the project's own checks by ``scripts/margins_note.py``. Slacks are at 5% OCV with 35 ps of
 setup and 8 ps of hold uncertainty, on extracted parasitics. The register-file and descriptor macros have
 a typical timing view and planning power only, so every slack into or out of a macro, the power and the
 drop are estimates.
 
-Verdicts: ``udp_copy`` FAIL, ``flores_udp`` FAIL.
+Verdicts: ``udp_copy`` PASS, ``flores_udp`` FAIL.
 
 Slack by mode and corner
 ------------------------
@@ -24,21 +24,21 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - -20.3 / 21.2
-     - 181.6 / 18.6
-     - 277.7 / 12.3
+     - 3.5 / 19.5
+     - 194.4 / 15.2
+     - 284.3 / 9.5
    * - ``shift``
-     - 5274.1 / 21.2
-     - 5476.0 / 18.6
-     - 5572.1 / 12.3
+     - 5297.9 / 19.5
+     - 5488.8 / 15.2
+     - 5578.7 / 9.5
    * - ``capture``
-     - -20.3 / 21.2
-     - 181.6 / 18.6
-     - 277.7 / 12.3
+     - 3.5 / 19.5
+     - 194.4 / 15.2
+     - 284.3 / 9.5
    * - ``mbist``
-     - -20.3 / 21.2
-     - 181.6 / 18.6
-     - 277.7 / 12.3
+     - 3.5 / 19.5
+     - 194.4 / 15.2
+     - 284.3 / 9.5
 
 ``flores_udp``
 
@@ -50,25 +50,25 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - 9.9 / 16.7
-     - 201.5 / 12.0
-     - 242.9 / 1.3
+     - -1.9 / 26.1
+     - 166.8 / 15.2
+     - 238.0 / -3.2
    * - ``tc_off``
-     - 9.9 / 16.7
-     - 205.4 / 12.0
-     - 242.0 / 1.3
+     - -1.9 / 26.1
+     - 196.6 / 15.2
+     - 236.6 / 4.7
    * - ``shift``
-     - 691.7 / 4.0
-     - 819.5 / -0.7
-     - 888.6 / -5.4
+     - 717.8 / 26.1
+     - 837.1 / 15.2
+     - 902.9 / 4.3
    * - ``capture``
-     - 9.9 / 4.0
-     - 207.1 / -0.7
-     - 243.0 / -5.4
+     - -1.9 / 26.1
+     - 198.3 / 15.2
+     - 238.4 / -3.1
    * - ``mbist``
-     - 9.9 / 16.7
-     - 206.7 / 12.0
-     - 242.9 / 1.3
+     - -1.9 / 26.1
+     - 166.8 / 15.2
+     - 238.0 / -3.2
 
 Flat timing
 -----------
@@ -80,39 +80,40 @@ The boundary column is the partition's mean register arrival minus the top's.
 
    FAIL flat_timing: flat WNS in ps
      mode     corner     setup      hold   drivers without parasitics
-     func     SS         -45.5      16.7                         1155
-     func     TT         203.4      12.0                         1155
-     func     FF         241.6       1.4                         1155
-     tc_off   SS           9.9      16.7                         1155
-     tc_off   TT         205.5      12.0                         1155
-     tc_off   FF         242.1       1.4                         1155
-     shift    SS         682.6       4.0                         1155
-     shift    TT         815.3      -0.7                         1155
-     shift    FF         887.3      -5.4                         1155
-     capture  SS         -45.5       4.0                         1155
-     capture  TT         202.9      -0.7                         1155
-     capture  FF         241.7      -5.4                         1155
-     mbist    SS         -45.5      16.7                         1155
-     mbist    TT         203.4      12.0                         1155
-     mbist    FF         241.6       1.4                         1155
+     func     SS          -1.9      25.1                         1143
+     func     TT         178.6      15.2                         1143
+     func     FF         232.0       2.1                         1143
+     tc_off   SS          -1.9      26.1                         1143
+     tc_off   TT         196.6      15.2                         1143
+     tc_off   FF         236.7       4.7                         1143
+     shift    SS         698.1      24.1                         1143
+     shift    TT         826.1      15.2                         1143
+     shift    FF         895.6       2.8                         1143
+     capture  SS          -1.9      24.1                         1143
+     capture  TT         187.3      15.2                         1143
+     capture  FF         231.0       1.0                         1143
+     mbist    SS          -1.9      25.1                         1143
+     mbist    TT         178.6      15.2                         1143
+     mbist    FF         232.0       2.1                         1143
    late insertion delay at the registers in ps: min, mean, max (skew is max - min); boundary is the partition's mean less the top's
      mode     corner                        top                   udp_copy  boundary
-     func     SS            138.2 412.3 10185.9          384.3 426.3 513.9      13.9
-     func     TT            102.4 309.0 10139.4          283.9 316.4 398.0       7.4
-     func     FF             82.7 251.5 10113.3          227.3 254.5 331.6       3.1
-     tc_off   SS            138.2 413.8 10185.9                    stopped         -
-     tc_off   TT            102.4 310.0 10139.4                    stopped         -
-     tc_off   FF             82.7 252.1 10113.3                    stopped         -
-     shift    SS             357.4 416.4 5448.8          384.3 426.3 513.9       9.9
-     shift    TT             273.5 311.7 5333.5          283.9 316.4 398.0       4.7
-     shift    FF             219.4 253.4 5267.8          227.3 254.5 331.6       1.1
-     capture  SS             357.4 415.0 1036.8          384.3 426.3 513.9      11.2
-     capture  TT              273.5 310.4 921.5          283.9 316.4 398.0       6.1
-     capture  FF              219.4 252.1 855.8          227.3 254.5 331.6       2.5
-     mbist    SS            138.2 412.3 10185.9          384.3 426.3 513.9      13.9
-     mbist    TT            102.4 309.0 10139.4          283.9 316.4 398.0       7.4
-     mbist    FF             82.7 251.5 10113.3          227.3 254.5 331.6       3.1
-   negative or missing slack in func SS, shift TT, shift FF, capture SS, capture TT, capture FF, mbist SS
+     func     SS            136.0 383.4 10182.1          375.3 413.2 453.2      29.8
+     func     TT            101.1 289.2 10137.6          276.2 305.9 340.6      16.7
+     func     FF             81.8 236.0 10112.5          220.8 245.7 279.5       9.7
+     tc_off   SS            136.0 386.0 10182.1                    stopped         -
+     tc_off   TT            101.1 291.2 10137.6                    stopped         -
+     tc_off   FF             81.8 237.8 10112.5                    stopped         -
+     shift    SS             337.1 386.8 5400.6          375.3 413.2 453.2      26.4
+     shift    TT             247.2 291.5 5309.5          276.2 305.9 340.6      14.4
+     shift    FF             196.9 237.7 5255.3          220.8 245.7 279.5       8.0
+     capture  SS              337.1 385.5 988.6          375.3 413.2 453.2      27.7
+     capture  TT              247.2 290.2 897.5          276.2 305.9 340.6      15.7
+     capture  FF              196.9 236.4 843.3          220.8 245.7 279.5       9.4
+     mbist    SS            136.0 383.4 10182.1          375.3 413.2 453.2      29.8
+     mbist    TT            101.1 289.2 10137.6          276.2 305.9 340.6      16.7
+     mbist    FF             81.8 236.0 10112.5          220.8 245.7 279.5       9.7
+   negative or missing slack in func SS, tc_off SS, capture SS, mbist SS
+   rc 1
 
 Ports and clocks
 ----------------
@@ -131,19 +132,19 @@ block beyond the specification's external delay.
      - worst endpoint
    * - output setup
      - SS
-     - 366.8
+     - 327.3
      - 
    * - output setup
      - FF
-     - 503.1
+     - 481.7
      - 
    * - output hold
      - SS
-     - 66.2
+     - 66.6
      - 
    * - output hold
      - FF
-     - 28.9
+     - 29.2
      - 
 
 ``flores_udp``
@@ -157,19 +158,19 @@ block beyond the specification's external delay.
      - worst endpoint
    * - output setup
      - SS
-     - 36.9
+     - 0.0
      - 
    * - output setup
      - FF
-     - 273.6
+     - 260.5
      - 
    * - output hold
      - SS
-     - 48.1
+     - 74.4
      - 
    * - output hold
      - FF
-     - 20.0
+     - 33.1
      - 
 
 .. list-table::
@@ -182,17 +183,17 @@ block beyond the specification's external delay.
      - limit
      - clock latency (ps)
    * - ``udp_copy``
-     - 68.5
+     - 40.5
      - 58.8
-     - 43.4
+     - 45.6
      - 60
      - 311.9
    * - ``flores_udp``
-     - 52.2
+     - 45.5
      - 58.8
-     - 46.2
+     - 50.0
      - 60
-     - 391.7
+     - 364.6
 
 Power and drop
 --------------
@@ -214,22 +215,22 @@ against the 3% limit.
      - -
      - 2.52
      - 2.52
-     - 3.16
+     - 3.15
      - 3.0
    * - VDD_TC
      - 0.09
-     - 0.29
-     - 0.38
-     - 0.48
+     - 0.00
+     - 0.09
+     - 0.11
      - 3.0
    * - VSS
      - 0.10
-     - 2.38
-     - 2.48
-     - 3.10
+     - 2.36
+     - 2.46
+     - 3.08
      - 3.0
 
-Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 78.0 mW (estimates).
+Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 62.8 mW (estimates).
 
 Size and threshold mix
 ----------------------
@@ -238,17 +239,9 @@ Size and threshold mix
 
    SLVT share of kit cells (at most 35%)
      level           cells     slvt share %
-     udp_copy        48113     2276     4.7
-     flores_udp      25220      822     3.3
-     both            73333     3098     4.2
+     udp_copy        48001     2257     4.7
+     flores_udp      25644      811     3.2
+     both            73645     3068     4.2
    PASS figures
-   FAIL figures: static drop per rail at the measured power (at most 2.4%)
-     rail      udp_copy       top       sum
-     VDD              -     2.525     2.525
-     note: VDD in flores_udp is 2.525%, over its budget of 2.1%
-     VDD_TC       0.090     0.291     0.380
-     VSS          0.099     2.383     2.482
-     note: VSS in flores_udp is 2.383%, over its budget of 2.1%
-   drop above 2.4% on VDD, VSS
 
-Placed cells: ``udp_copy`` 48113, top 25220.
+Placed cells: ``udp_copy`` 48001, top 25644.

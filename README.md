@@ -13,27 +13,19 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-The design is **not signed off**. In the sixth closure round (record
-"Closure, sixth round" under `runs/`) the tree stage of `udp_copy` hung its
-late branch higher, as the top's already did, and `udp_copy` was built again
-from its tree (run 63, signed off as run 64): every clock check now passes,
-with the port-register skew at 34.8 ps where run 61 had 68.5 ps, and every
-other check passes but slack. Setup misses by 38.4 ps on 125 endpoints behind
-the fill index, because the hung branch came out 24 ps early once routed, and
-one scan path misses hold by 3.1 ps. The top's figures are still those of
-run 57, built on the views of `udp_copy`'s run 50, before the descriptor
-macros were turned to face each other. There every setup path in every mode
-meets, every clock check passes and every port meets a buffer, and
-equivalence, layout, LVS, crossings and the bench on the final netlist pass.
-The top misses hold by 5.4 ps on one scan path in shift and capture, 10 pins
-exceed the slew limit by up to 2.1 ps, and the drop at the register files
-stays at 2.52% against the top's 2.1% share, which the locked limits reach by
-adding the specification's 2.0 mW per register file to the model's own
-4.7 mW. The top is not yet built on the turned partition. Its global-route
-stage passed on run 62's placement once the tree stage moved the clock
-buffers that stood north of the partition to their loads (run 71), but the
-rebuild on run 63's views put 491 delay cells into the west strip, and its
-first global route overflowed there (run 72). Every miss stands in
+The design is **not signed off**. `udp_copy` is: its sign-off (run 82) of
+run 79 gives SIGNOFF PASS, with setup +3.5 ps, hold +9.5 ps, port-register
+skew 40.5 ps and a drop of 0.10%. The top was built on that partition in the
+seventh closure round (record "Closure, seventh round" under `runs/`, run
+80), and its sign-off (run 83) passes every check but three. Setup misses by
+1.9 ps on one path of the add bypass loop and hold by 3.2 ps on one fill
+input. The drop at the register files stays at 2.52% against the top's 2.1%
+share, which the locked limits reach by adding the specification's 2.0 mW
+per register file to the model's own 4.7 mW. Levels was open in run 83 only
+because `udp_copy`'s run 82 was replacing its run 81 at the time, and passes
+alone since (run 84). The own checks of flat timing (the same 1.9 ps, and the
+partition's registers 29.8 ps behind the top's at SS against 15 ps) and
+starting utilization (54.4% against 54%) fail. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
@@ -50,27 +42,25 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | setup -38.4 ps (func SS, `fill_index` through a hold delay cell and the index compare into the descriptor valid and half-written bits, 125 endpoints); meets at TT and FF; hold -3.1 ps FF on one scan path | 63, 64 |
-| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup meets in every mode and corner; hold -5.4 ps (shift and capture FF, one scan path from a TAP flop); flat timing in the run record | 53, 57 |
-| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; `udp_copy` 34.8 ps skew and 47.0 ps clock-pin slew | 64, 57 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 64, 57 |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 64, 57 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 64, 57, CI |
-| mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 64, 57 |
-| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.3% (top), 4.2% over both | 64, 57 |
-| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.5% at placement (miss), 59.5% at the end | 53, 57 |
-| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW (estimates) | 64, 57 |
-| power | | 15.0 mW `udp_copy` (run 64), 78.0 mW top with the partition of run 50 (run 57), peak workload (estimates) | 64, 57 |
-| cells | about 50,000 placed | 41,085 synthesized and 48,124 placed cells with 7,338 um2 (`udp_copy`, run 64); top 25,220 kit cells and 3,478 um2 (run 57); 73,344 over both levels | 64, 57 |
-| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 63, 53 |
-| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 64, 57 |
-| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on `udp_copy`'s run 63 netlist and the top's run 53 netlist; MBIST with planted faults in a register-file and a descriptor macro passes on the top of run 53 with the partition of run 63; four-state isolation with every always-on flop loaded by scan passed on runs 53 and 50 and was not repeated on the turned partition, since no top is built on it; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 63, 64, 53, 57 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` FAIL: clocks, only for a pending row that no longer fails (since removed), with slack open (run 64); top FAIL: crossings (an entry that matched nothing, since removed; crossings alone then pass, run 58) and one pending row that no longer fails, with slack, electrical, ir and levels open (run 57) | 64, 57 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.5 ps (func SS), hold +9.5 ps (FF) | 79, 82 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -1.9 ps (SS, one path of the add bypass loop, every mode but shift); hold -3.2 ps (FF, `fill_valid` into `beat_valid`); flat timing in the run record | 80, 83 |
+| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; skew 40.5 ps (`udp_copy`) and 42.8 ps (top), clock-pin slew 45.6 and 50.0 ps | 82, 83 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 82, 83 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 82, 83 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 82, 83, CI |
+| mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 82, 83 |
+| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.2% (top), 4.2% over both | 82, 83 |
+| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.4% at placement (miss), 58.8% at the end | 80, 83 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.36% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW; summed over both levels VDD 2.52% and VSS 2.46% against 2.4% at the measured power (estimates) | 82, 83 |
+| power | | 15.0 mW `udp_copy`, 62.8 mW top, peak workload (estimates) | 82, 83 |
+| cells | about 50,000 placed | 41,085 synthesized and 48,001 placed cells with 7,331 um2 (`udp_copy`); top 25,644 placed cells and 3,523 um2; 73,645 over both levels | 82, 83 |
+| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 79, 80 |
+| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 82, 83 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 82, 83 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS (run 82); top FAIL: electrical only for a pending row that no longer fails (since removed), with slack and ir open, and levels open while `udp_copy`'s run was being replaced (passes alone, run 84) | 82, 83, 84 |
 
-The `udp_copy` figures come from run 63 (commit c79d50d), and the top's from
-commit 43921df (runs 53 and 57), on the views of `udp_copy`'s run 50. The
-tree stage changed after run 63, so a make from this checkout builds
-`udp_copy` again from its tree and then the top.
+The `udp_copy` figures come from run 79 (commit 6a05c13) and the top's from
+run 80 (commit 20d5228), built by make on run 79's views.
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
@@ -78,15 +68,14 @@ estimates, and so are the power and drop figures. Open items stand in
 
 ## Release
 
-Release 1.0 is not made. Neither level signs off, and a release run
-(`signoff run --release`) would list every row of `signoff/pending`: at
-`udp_copy` slack, at the top slack, electrical, the drop and levels, and the
-own checks of flat timing and utilization. The margins note
+Release 1.0 is not made. `udp_copy` signs off, the top does not, and a
+release run (`signoff run --release`) would list every row of
+`signoff/pending`: at the top slack and the drop, and the own checks of flat
+timing, utilization and the summed drop. The margins note
 (`doc/margins.rst`, written by `scripts/margins_note.py`) gives the figures
-of runs 57 and 61, with flat timing from runs 57 and 54, and was not written
-again for run 64. The hand-off views (`make handoff`) were
-last built from the finished databases of runs 47 and 41 and have not been
-built again for this round.
+of runs 82 and 83, with flat timing of runs 80 and 79. The hand-off views
+(`make handoff`) were built from the finished databases of runs 79 and 80
+and the parasitics of runs 82 and 83.
 
 ## Layout of the repository
 
