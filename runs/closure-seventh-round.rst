@@ -210,3 +210,70 @@ in the tree stage in all). The global-route stage passed after one window
 from 12,829 to 0 violations in 25 minutes (244,680 um), and the eco stage
 read routed setup -12.1 ps and hold +1.4 ps and repaired to +2.6 ps and
 +5.1 ps (466 cells, 31 port buffers, 227 scan inputs given a delay cell).
+
+Sign-off of both levels (runs 82 to 84)
+---------------------------------------
+
+Run 82 signed run 79 off again without the slack row:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 1779 s
+   PASS  clocks       20 of 20 items passed
+   SIGNOFF PASS udp_copy: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +3.5 ps at SS (``fill_index[1]`` into ``written_low[1]``), hold
++9.5 ps at FF, the port-register skew 40.5 ps at SS against 58.8 ps, the
+clock-pin slew 45.6 ps at TT and the drop 0.10%. The cells are 48,001 placed
+(7,331 um2), with 312,171 um of wire and 15.0 mW on the workload (estimates).
+
+Run 83 signed the top of run 80 off with a record while run 82 was still
+running, which had emptied ``udp_copy``'s folder of run 81's report, so
+levels found no run of ``udp_copy``'s own that judged its GDS. Once run 82 had
+passed, levels alone (run 84) passed and failed only for its pending row,
+which was removed. Electrical passed and failed only for its pending row too,
+which was removed. DRC, LVS, equivalence, crossings, clocks (skew 42.8 ps,
+clock-pin slew 50.0 ps), the bench on the final netlist, coverage and mutants
+pass. Two paths miss:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001905 ns (at least 0), alu.subtract$_DFF_P_/QN to alu.b[0]$_DFF_P_/D; 1 of 8317 endpoints miss
+   fail hold/func/FF: -0.003177 ns (at least 0), fill_valid to beat_valid$_SDFF_PN0_/D; 1 of 8247 endpoints miss
+
+The setup path is the add bypass loop, whose capture register is behind
+``bypass.gate_b``. The hold path is a fill input into ``beat_valid``, which
+is not behind the fill gate. Its clock comes through a 60 ps wire buffer and
+the buffer that the eco stage gave its slow clock pin, 63 ps after the port
+reference:
+
+.. code-block:: text
+
+     1   15.7510    0.0131    0.0600    0.2191 ^ wire2248/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.5642    0.0087    0.0517    0.2708 ^ eco_clkbuf_03295/Y (BUFx4_ASAP7_75t_L)
+                                        0.2833   data required time
+                                       -0.2801   data arrival time
+                                       -0.0032   slack (VIOLATED)
+
+The drop at the register files reads 2.52% on VDD and 2.36% on VSS against
+the top's 2.1%, under the locked power table's limit row as before.
+
+Own checks on the netlists and parasitics of runs 82 and 83: scan flush and
+four-state reset of both levels, four-state isolation, MBIST with planted
+faults and the UPF check pass. Flat timing fails on the top's own setup path
+(-1.9 ps), meets hold everywhere (+1.0 ps at FF in capture), and puts the
+partition's registers 29.8 ps behind the top's at SS (16.7 TT, 9.7 FF),
+against 15 ps. The SLVT share is 4.7% in ``udp_copy``, 3.2% in the top and
+4.2% over both. The starting utilization is 54.4% against 54%, and the two
+levels' drops added give VDD 2.52% and VSS 2.46% against 2.4% at the measured
+power. The hand-off views were built from runs 79 and 80 with the parasitics
+of runs 82 and 83.
+
+What was not done
+-----------------
+
+The top's two paths were not taken by an eco round on the routed database.
+The boundary step of 29.8 ps was not traced to its cause. Neither level was
+built by one ``make signoff`` from a clean checkout: ``udp_copy`` was made
+from its tree and the top from synthesis, each on the build folder of the
+round before.

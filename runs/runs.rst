@@ -802,3 +802,63 @@ column.
      - 0
      -
      - Closure, seventh round
+   * - 79
+     - ``udp_copy``
+     - eco stage again on run 78's routed database with setup repaired after hold (commit 6a05c13): repaired +3.8 ps and +15.0 ps, 2,869 cells, whole reroute clean in 33.5 min, views
+     - +3.8 eco
+     -
+     - +15.0 FF eco
+     - 0
+     - 0
+     - 7,331
+     - Closure, seventh round
+   * - 80
+     - ``flores_udp``
+     - make from synthesis on run 79's views: fill gate fed from the ``clk`` net through six buffers, 265 delay cells in the strip, global route passed (overflow 0, +0.3 ps, +5.1 ps, 261 cells), detailed route 12,829 to 0 in 25 min, eco +2.6 ps and +5.1 ps (466 cells), whole reroute clean
+     - +2.6 eco
+     -
+     - +5.1 FF eco
+     - 0
+     - 0
+     - 3,523
+     - Closure, seventh round
+   * - 81
+     - ``udp_copy``
+     - sign-off of run 79 with a record: every check passes but slack, which fails only for its pending row (removed)
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Closure, seventh round
+   * - 82
+     - ``udp_copy``
+     - sign-off of run 79 again with a record: SIGNOFF PASS
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Closure, seventh round
+   * - 83
+     - ``flores_udp``
+     - sign-off of run 80 with a record: setup -1.9 ps (one path), hold -3.2 ps (one path), drop limit row, electrical only for its pending row, levels open while run 82 replaced run 81
+     - -1.9
+     - -0.00
+     - -3.2 FF
+     -
+     - 0
+     - 3,523
+     - Closure, seventh round
+   * - 84
+     - ``flores_udp``
+     - levels alone after run 82: passes, failing only for its pending row (removed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure, seventh round
