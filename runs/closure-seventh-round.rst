@@ -267,7 +267,17 @@ against 15 ps. The SLVT share is 4.7% in ``udp_copy``, 3.2% in the top and
 4.2% over both. The starting utilization is 54.4% against 54%, and the two
 levels' drops added give VDD 2.52% and VSS 2.46% against 2.4% at the measured
 power. The hand-off views were built from runs 79 and 80 with the parasitics
-of runs 82 and 83.
+of runs 82 and 83, and the top's timing model passed its comparison with flat
+timing of the final netlists (``make check-timing-model``). Its largest
+differences were on ``scan_in[13]`` (setup 56.9 ps at SS, hold -46.4 ps) and
+on the maximum clock tree path at SS and TT:
+
+.. code-block:: text
+
+   slow     setup               56.9  scan_in[13] setup_rising clk (model -118.9, flat -175.7)
+   slow     clock tree        -387.2  clk max_clock_tree_path positive_unate (model 65.4, flat 452.6)
+   fast     clock tree          -3.0  clk max_clock_tree_path positive_unate (model 271.3, flat 274.3)
+   PASS timing_model
 
 What was not done
 -----------------

@@ -75,7 +75,8 @@ timing, utilization and the summed drop. The margins note
 (`doc/margins.rst`, written by `scripts/margins_note.py`) gives the figures
 of runs 82 and 83, with flat timing of runs 80 and 79. The hand-off views
 (`make handoff`) were built from the finished databases of runs 79 and 80
-and the parasitics of runs 82 and 83.
+and the parasitics of runs 82 and 83, and `make check-timing-model` passes on
+them.
 
 ## Layout of the repository
 
