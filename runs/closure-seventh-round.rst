@@ -65,7 +65,8 @@ took the tree stage three times on run 72's placement and run 63's views:
 
 In run 76a the target (8 ps ahead of the mean of the gate's tree) came out
 1.3 ps after the mean of all registers once the stage had ended, and 108 fill
-inputs still took two delay cells. Run 76b, with the target 15 ps ahead,
+inputs still took two delay cells (364 of the strip's 373 stand ahead of fill
+registers). Run 76b, with the target 15 ps ahead,
 picked the same chain, because the eight nearest nets held none that could
 come earlier. Run 76c chooses the nets by an estimate of the chain's delay
 (0.43 ps/um at FF, from run 76a) and tries one buffer fewer, and every fill
