@@ -7,7 +7,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 LEVELS := udp_copy flores_udp
-STAGES := floorplan pdn global_place placed cts grt routed eco final
+STAGES := floorplan pdn global_place placed cts grt routed eco timing_eco final
 # Thread counts are pinned, since a run repeats exactly only at the same count.
 THREADS := 8
 ROUTE_THREADS := 12
@@ -58,6 +58,9 @@ build/%/routed.inputs: FORCE
 
 build/%/eco.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_repairs.tcl flow/lib/extract.tcl flow/lib/hold_cells.tcl flow/lib/clock_buffers.tcl flow/lib/port_buffers.tcl)
+
+build/%/timing_eco.inputs: FORCE
+	$(call stamp,$(FLOW_COMMON_$*) $(SDC_$*) flow/lib/timing_eco.tcl flow/lib/apply_swaps.tcl flow/lib/extract.tcl)
 
 build/%/final.inputs: FORCE
 	$(call stamp,$(FLOW_COMMON_$*) flow/lib/finish.tcl)
@@ -118,7 +121,12 @@ build/%/eco.odb: build/%/routed.odb build/%/eco.inputs
 	fi; \
 	echo "eco_route $$((SECONDS - start)) s" >> build/$*/logs/times.txt
 
-build/%/final.odb: build/%/eco.odb build/%/final.inputs $$(GDS_$$*)
+# The swaps are chosen on extracted parasitics and applied to the routed database in a session of its own.
+build/%/timing_eco.odb: build/%/eco.odb build/%/timing_eco.inputs
+	$(call run_stage,timing_eco)
+	$(call run_stage,apply_swaps)
+
+build/%/final.odb: build/%/timing_eco.odb build/%/final.inputs $$(GDS_$$*)
 	$(call run_stage,finish)
 
 build/%/final.gds: build/%/final.odb

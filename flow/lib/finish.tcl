@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "eco"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "timing_eco"}]
 read_kit
 read_db [file join $::build $stage.odb]
 
