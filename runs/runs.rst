@@ -862,3 +862,73 @@ column.
      -
      -
      - Closure, seventh round
+   * - 85
+     - ``flores_udp``
+     - sign-off of the first timing ECO database, which had been saved from the extracting session: slack passes in every mode and corner, routing 4,043 markers (Corner_Spacing on M2 to M5); stopped
+     - +3.6
+     - 0.00
+     - +4.3 FF
+     -
+     - 4,043
+     - 3,523
+     - Closure, eighth round
+   * - 86
+     - ``flores_udp``
+     - make from the floorplan on run 79's views with the timing ECO stage (swaps applied to the eco database as read): global route overflow 0, +0.3 ps, +5.1 ps, 261 cells; eco +2.6 ps, +5.1 ps, 466 cells; three swaps
+     - +3.6
+     - 0.00
+     - +4.3 FF
+     - 0
+     - 0
+     - 3,523
+     - Closure, eighth round
+   * - 87
+     - ``flores_udp``
+     - sign-off of run 86 with a record: setup and hold meet in every mode and corner; slack fails only for its emptied pending row, levels for ``udp_copy``'s rewritten GDS, ir on its limit row
+     - +3.6
+     - 0.00
+     - +4.3 FF
+     -
+     - 0
+     - 3,523
+     - Closure, eighth round
+   * - 88
+     - ``flores_udp``
+     - make from the floorplan on views with the clock edge and the registers' mean insertion delay, aimed 11 ps behind: two root buffers, global route overflow 0, +0.3 ps, +2.6 ps, 297 cells; eco +3.2 ps, +5.0 ps, 449 cells; four swaps; flat step 1.1 ps at SS, flat hold -6.7 ps at FF
+     - +3.2
+     - 0.00
+     - +3.1 FF
+     - 0
+     - 0
+     -
+     - Closure, eighth round
+   * - 89
+     - ``udp_copy``
+     - sign-off of run 79 again with a record: SIGNOFF PASS
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Closure, eighth round
+   * - 90
+     - ``flores_udp``
+     - sign-off of run 88: setup and hold meet in every mode and corner (only the slack check was read before the machine was replaced)
+     - +3.2
+     -
+     - +3.1 FF
+     -
+     -
+     -
+     - Closure, eighth round
+   * - 91
+     - ``flores_udp``
+     - levels alone after run 89: passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure, eighth round

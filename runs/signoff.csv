@@ -6,11 +6,11 @@ flores_udp,core_area_um2,27589
 flores_udp,die_area_um2,28354.7
 flores_udp,excepted_endpoints,1825
 flores_udp,exceptions,32
-flores_udp,hold_slack_ns,-0.003177
+flores_udp,hold_slack_ns,0.004323
 flores_udp,max_delays_ns,1.176
 flores_udp,period_ns,1.176
 flores_udp,power_mw,62.8264
-flores_udp,setup_slack_ns,-0.001905
+flores_udp,setup_slack_ns,0.003624
 flores_udp,synth_cells,24180
 flores_udp,timed_endpoints,41821
 flores_udp,wire_length_um,244334

@@ -16,17 +16,18 @@ level `flores_udp`.
 The design is **not signed off**. `udp_copy` is: its sign-off (run 82) of
 run 79 gives SIGNOFF PASS, with setup +3.5 ps, hold +9.5 ps, port-register
 skew 40.5 ps and a drop of 0.10%. The top was built on that partition in the
-seventh closure round (record "Closure, seventh round" under `runs/`, run
-80), and its sign-off (run 83) passes every check but three. Setup misses by
-1.9 ps on one path of the add bypass loop and hold by 3.2 ps on one fill
-input. The drop at the register files stays at 2.52% against the top's 2.1%
-share, which the locked limits reach by adding the specification's 2.0 mW
-per register file to the model's own 4.7 mW. Levels was open in run 83 only
-because `udp_copy`'s run 82 was replacing its run 81 at the time, and passes
-alone since (run 84). The own checks of flat timing (the same 1.9 ps, and the
-partition's registers 29.8 ps behind the top's at SS against 15 ps) and
-starting utilization (54.4% against 54%) fail. Every miss stands in
-`signoff/pending` with its figure and cause.
+seventh closure round and built again by make with the timing ECO stage in
+the eighth (records "Closure, seventh round" and "Closure, eighth round"
+under `runs/`, run 86). Its sign-off (run 87) meets setup (+3.6 ps) and hold
+(+4.3 ps) in every mode and corner and passes every check but the drop at
+the register files, 2.52% against the top's 2.1% share, which the locked
+limits reach by adding the specification's 2.0 mW per register file to the
+model's own 4.7 mW. Levels failed in run 87 only because `udp_copy`'s GDS
+had been written again from the same database. The own checks of flat
+timing (the partition's registers 29.8 ps behind the top's at SS against
+15 ps, in runs 79 and 80), starting utilization (54.4% against 54%) and the
+summed drop fail. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
 into `rtl/` directly, each with its reason (a report, a review or a failing
@@ -43,7 +44,7 @@ Figures from the runs named, which are numbered as in the run table under
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, `udp_copy` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.5 ps (func SS), hold +9.5 ps (FF) | 79, 82 |
-| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | setup -1.9 ps (SS, one path of the add bypass loop, every mode but shift); hold -3.2 ps (FF, `fill_valid` into `beat_valid`); flat timing in the run record | 80, 83 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.6 ps (SS), hold +4.3 ps (FF), after three threshold swaps on the routed database; flat timing in the run record | 86, 87 |
 | clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; skew 40.5 ps (`udp_copy`) and 42.8 ps (top), clock-pin slew 45.6 and 50.0 ps | 82, 83 |
 | copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 82, 83 |
 | first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 82, 83 |
@@ -57,7 +58,7 @@ Figures from the runs named, which are numbered as in the run table under
 | routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 79, 80 |
 | DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 82, 83 |
 | test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 82, 83 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS (run 82); top FAIL: electrical only for a pending row that no longer fails (since removed), with slack and ir open, and levels open while `udp_copy`'s run was being replaced (passes alone, run 84) | 82, 83, 84 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS (runs 82, 89); top FAIL in run 87: slack only for its emptied pending row (removed), levels for `udp_copy`'s GDS written again from the same database (passes alone, run 91), and ir on its limit row | 82, 87, 89, 91 |
 
 The `udp_copy` figures come from run 79 (commit 6a05c13) and the top's from
 run 80 (commit 20d5228), built by make on run 79's views.
@@ -110,8 +111,8 @@ installed `signoff` command, which the project needs and does not contain.
     make check-timing-model              # the top's timing model against flat timing of the final netlists
 
 Each level goes through synthesis, floorplan, power grid, placement, clock
-tree, global routing with repair (`grt`), detailed routing, the eco stage and
-finishing. Detailed routing starts only when the global-route stage reports no
+tree, global routing with repair (`grt`), detailed routing, the eco stage, the
+timing ECO stage and finishing. Detailed routing starts only when the global-route stage reports no
 overflow, setup within 24 ps at SS and no hold miss at FF
 (`build/LEVEL/reports/grt_summary.rpt`), or where a level's settings give the
 reason to route against that verdict. No level gives one now: the top's,
@@ -121,7 +122,10 @@ ahead of a fork in its logic, repairs on the routed parasitics, with margins
 for the whole reroute that follows, buffers the nets still slow halfway to
 their loads and the ports that meet logic, gives the top's scan inputs a
 wider hold margin, and routes the whole ECO placement again on the kept
-guides; nothing is routed when every net kept its wires. The
+guides; nothing is routed when every net kept its wires. The timing ECO stage
+then takes the last setup and hold misses on the routed database by swapping
+cells of the worst paths to another threshold flavour of the same footprint,
+so no route follows. The
 top's floorplan, placement and clock tree read the partition's LEF and
 Liberty written from its finished database, so make builds the partition to
 the end first. `VIEW_STAGE=grt` writes those views from the partition's
