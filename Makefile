@@ -151,7 +151,7 @@ build/udp_copy/views/udp_copy.lef: build/udp_copy/$(VIEW_STAGE).odb build/udp_co
 	LEVEL=udp_copy CORNERS=fast VIEW_LEF=0 $(OPENROAD) -log build/udp_copy/logs/views_fast.log flow/lib/views.tcl
 	LEVEL=udp_copy CORNERS=typical VIEW_LEF=0 $(OPENROAD) -log build/udp_copy/logs/views_typical.log flow/lib/views.tcl
 
-build/udp_copy/views/udp_copy_slow.lib build/udp_copy/views/udp_copy_fast.lib build/udp_copy/views/udp_copy_typical.lib: build/udp_copy/views/udp_copy.lef
+build/udp_copy/views/udp_copy_slow.lib build/udp_copy/views/udp_copy_fast.lib build/udp_copy/views/udp_copy_typical.lib build/udp_copy/views/udp_copy_slow.latency: build/udp_copy/views/udp_copy.lef
 
 # placed layout, drawn from a dump of the database
 build/%/layout.png: build/%/placed.odb build/%/layout.inputs

@@ -22,7 +22,7 @@ PDN_flores_udp := flow/flores_udp/bumps.tcl
 
 # the partition's views, and its netlist, whose cells count in the top outline
 VIEWS_udp_copy :=
-VIEWS_flores_udp := build/udp_copy/views/udp_copy.lef build/udp_copy/views/udp_copy_slow.lib build/udp_copy/synth.v
+VIEWS_flores_udp := build/udp_copy/views/udp_copy.lef build/udp_copy/views/udp_copy_slow.lib build/udp_copy/views/udp_copy_slow.latency build/udp_copy/synth.v
 
 # the partition's layout, merged into the top's GDS
 GDS_udp_copy :=

@@ -29,3 +29,22 @@ set_false_path -from [get_ports {scan_in* scan_en}] -to [get_clocks tck]
 # test_mode puts the TAP on clk.
 set_false_path -from [get_ports {tap_tms tap_tdi}] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -to [get_ports tap_tdo]
+
+# The top's repair reads the partition through its fast view, which left the walkers' request buses meeting
+# hold into the arbiter queues where flat timing found them 6.7 ps short at FF (run 88), a view at least 9.8 ps
+# later than flat timing. The registers that capture from the partition get 12 ps more hold uncertainty in
+# the flow. A pin's uncertainty replaces its clock's, so setup is given again. Sign-off's modes keep 8 ps.
+set copy_outputs [get_pins -of_objects [get_cells copy] -filter "direction == output"]
+set copy_capture_clocks {}
+foreach endpoint [all_fanout -from $copy_outputs -endpoints_only -flat] {
+  if {[get_property $endpoint is_port]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend copy_capture_clocks $pin
+    }
+  }
+}
+set_clock_uncertainty -setup 35 $copy_capture_clocks
+set_clock_uncertainty -hold 20 $copy_capture_clocks

@@ -18,19 +18,19 @@ proc clock_pins {inst} {
   return $iterms
 }
 
-# The middle of the partition's shortest and longest rising insertion delay, from its slow view
+# mean late insertion delay of the partition's registers, written beside its slow view
 proc block_latency {block} {
-  set file [open [block_lib $block slow]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*?values\\s*\\(\"(\[-0-9.eE+\]+)\"\\)" $text match value]} {
-      utl::error FLW 42 "the view of $block gives no $kind clock tree path"
-    }
-    lappend values $value
+  set name [file rootname [block_lib $block slow]].latency
+  if {![file exists $name]} {
+    utl::error FLW 42 "no insertion delay for $block in $name"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set file [open $name]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value]} {
+    utl::error FLW 44 "unreadable insertion delay in $name: $value"
+  }
+  return $value
 }
 
 # Macro clock pins are taken off the net while the tree is built, because the builder would give them a
@@ -38,6 +38,11 @@ proc block_latency {block} {
 # so the gate's clock pin is taken off instead.
 set macro_clocks {}
 set hung {}
+
+# From the placement estimate to the routed database the top's registers came 17 ps later and the
+# partition's pin 7 ps later (run 80 at SS), so the partition's registers are aimed 11 ps behind the top's.
+set route_lead 11.0
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -50,7 +55,7 @@ foreach inst [$block getInsts] {
   set latency 0.0
   set moved $iterms
   if {[lsearch -exact $::blocks [[$inst getMaster] getName]] >= 0} {
-    set latency [block_latency [[$inst getMaster] getName]]
+    set latency [expr {[block_latency [[$inst getMaster] getName]] - $route_lead}]
     set net [$iterm getNet]
     foreach candidate [$net getITerms] {
       set gate [$candidate getInst]
@@ -267,7 +272,7 @@ foreach entry $hung {
       break
     }
   }
-  utl::report [format "root delay of %d buffers: flop mean %.1f ps, partition pin %.1f ps, its registers %.1f ps late" \
+  utl::report [format "root delay of %d buffers: flop mean %.1f ps, partition pin %.1f ps, its registers %.1f ps from their aim" \
     $index $mean_arrival [get_property $pin arrival_max_rise] $late]
 }
 
