@@ -36,8 +36,11 @@ set_false_path -from [get_clocks clk] -to [get_ports tap_tdo]
 # the flow. A pin's uncertainty replaces its clock's, so setup is given again. Sign-off's modes keep 8 ps.
 set copy_outputs [get_pins -of_objects [get_cells copy] -filter "direction == output"]
 set copy_capture_clocks {}
-foreach endpoint [all_fanout -from $copy_outputs -endpoints_only -flat] {
-  if {[get_property $endpoint is_port]} {
+set copy_paths [find_timing_paths -through $copy_outputs -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+foreach path $copy_paths {
+  set endpoint [get_property $path endpoint]
+  if {[string first / [get_full_name $endpoint]] < 0} {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
