@@ -932,3 +932,43 @@ column.
      -
      -
      - Closure, eighth round
+   * - 92
+     - ``udp_copy``
+     - make from synthesis on a new machine, with the views' clock edge and mean insertion delay (330.7 ps at SS): repeats run 79 (global route overflow 0, +0.5 ps, +5.0 ps, 173 cells; eco 2,869 cells; no swap), routed in 702 s and again in 753 s
+     - +3.8
+     - 0.00
+     - +9.7 FF
+     - 0
+     - 0
+     - 7,331
+     - Closure, ninth round
+   * - 93
+     - ``flores_udp``
+     - make from synthesis on run 92's views with 20 ps of hold uncertainty at the 916 registers that capture from the partition: two root buffers; global route overflow 0, +2.9 ps, +5.0 ps, 386 cells; eco 887 cells; three swaps; flat step 3.7 ps at SS, flat hold +0.3 ps at FF
+     - +6.0
+     - 0.00
+     - +3.2 FF
+     - 0
+     - 0
+     - 3,599
+     - Closure, ninth round
+   * - 94
+     - ``udp_copy``
+     - sign-off of run 92 with a record: SIGNOFF PASS
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Closure, ninth round
+   * - 95
+     - ``flores_udp``
+     - sign-off of run 93 with a record: every check passes but ir, on its limit row (2.52% VDD, 2.38% VSS)
+     - +6.0
+     - 0.00
+     - +2.7 FF
+     -
+     - 0
+     - 3,599
+     - Closure, ninth round
