@@ -1,13 +1,13 @@
 FLORES-UDP margins
 ==================
 
-The figures below come from runs 79, 80, 82 and 83 of the run table and were written from their sign-off
+The figures below come from runs 92 to 95 of the run table and were written from their sign-off
 reports and the project's own checks by ``scripts/margins_note.py``. Slacks are at 5% OCV with 35 ps of
 setup and 8 ps of hold uncertainty, on extracted parasitics. The register-file and descriptor macros have
 a typical timing view and planning power only, so every slack into or out of a macro, the power and the
 drop are estimates.
 
-Verdicts: ``udp_copy`` PASS, ``flores_udp`` FAIL.
+Verdicts: ``udp_copy`` PASS, ``flores_udp`` OPEN.
 
 Slack by mode and corner
 ------------------------
@@ -50,25 +50,25 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - -1.9 / 26.1
-     - 166.8 / 15.2
-     - 238.0 / -3.2
+     - 6.0 / 21.2
+     - 161.6 / 11.4
+     - 234.0 / 2.7
    * - ``tc_off``
-     - -1.9 / 26.1
-     - 196.6 / 15.2
-     - 236.6 / 4.7
+     - 6.0 / 21.2
+     - 191.7 / 13.7
+     - 233.4 / 5.7
    * - ``shift``
-     - 717.8 / 26.1
-     - 837.1 / 15.2
-     - 902.9 / 4.3
+     - 697.0 / 21.2
+     - 826.3 / 13.7
+     - 896.4 / 5.7
    * - ``capture``
-     - -1.9 / 26.1
-     - 198.3 / 15.2
-     - 238.4 / -3.1
+     - 6.0 / 21.1
+     - 193.0 / 12.2
+     - 234.0 / 2.9
    * - ``mbist``
-     - -1.9 / 26.1
-     - 166.8 / 15.2
-     - 238.0 / -3.2
+     - 6.0 / 21.2
+     - 161.6 / 11.4
+     - 234.0 / 2.7
 
 Flat timing
 -----------
@@ -78,42 +78,41 @@ The boundary column is the partition's mean register arrival minus the top's.
 
 .. code-block:: text
 
-   FAIL flat_timing: flat WNS in ps
+   flat WNS in ps
      mode     corner     setup      hold   drivers without parasitics
-     func     SS          -1.9      25.1                         1143
-     func     TT         178.6      15.2                         1143
-     func     FF         232.0       2.1                         1143
-     tc_off   SS          -1.9      26.1                         1143
-     tc_off   TT         196.6      15.2                         1143
-     tc_off   FF         236.7       4.7                         1143
-     shift    SS         698.1      24.1                         1143
-     shift    TT         826.1      15.2                         1143
-     shift    FF         895.6       2.8                         1143
-     capture  SS          -1.9      24.1                         1143
-     capture  TT         187.3      15.2                         1143
-     capture  FF         231.0       1.0                         1143
-     mbist    SS          -1.9      25.1                         1143
-     mbist    TT         178.6      15.2                         1143
-     mbist    FF         232.0       2.1                         1143
+     func     SS           6.0      18.4                         1143
+     func     TT         161.4       8.9                         1143
+     func     FF         235.5       1.3                         1143
+     tc_off   SS           6.0      21.2                         1143
+     tc_off   TT         191.8      13.7                         1143
+     tc_off   FF         233.5       5.7                         1143
+     shift    SS         695.6      21.2                         1143
+     shift    TT         825.5      13.7                         1143
+     shift    FF         896.9       5.7                         1143
+     capture  SS           6.0      18.3                         1143
+     capture  TT         192.2       8.8                         1143
+     capture  FF         234.5       0.3                         1143
+     mbist    SS           6.0      18.4                         1143
+     mbist    TT         161.4       8.9                         1143
+     mbist    FF         235.5       1.3                         1143
    late insertion delay at the registers in ps: min, mean, max (skew is max - min); boundary is the partition's mean less the top's
      mode     corner                        top                   udp_copy  boundary
-     func     SS            136.0 383.4 10182.1          375.3 413.2 453.2      29.8
-     func     TT            101.1 289.2 10137.6          276.2 305.9 340.6      16.7
-     func     FF             81.8 236.0 10112.5          220.8 245.7 279.5       9.7
-     tc_off   SS            136.0 386.0 10182.1                    stopped         -
-     tc_off   TT            101.1 291.2 10137.6                    stopped         -
-     tc_off   FF             81.8 237.8 10112.5                    stopped         -
-     shift    SS             337.1 386.8 5400.6          375.3 413.2 453.2      26.4
-     shift    TT             247.2 291.5 5309.5          276.2 305.9 340.6      14.4
-     shift    FF             196.9 237.7 5255.3          220.8 245.7 279.5       8.0
-     capture  SS              337.1 385.5 988.6          375.3 413.2 453.2      27.7
-     capture  TT              247.2 290.2 897.5          276.2 305.9 340.6      15.7
-     capture  FF              196.9 236.4 843.3          220.8 245.7 279.5       9.4
-     mbist    SS            136.0 383.4 10182.1          375.3 413.2 453.2      29.8
-     mbist    TT            101.1 289.2 10137.6          276.2 305.9 340.6      16.7
-     mbist    FF             81.8 236.0 10112.5          220.8 245.7 279.5       9.7
-   negative or missing slack in func SS, tc_off SS, capture SS, mbist SS
-   rc 1
+     func     SS            139.3 400.3 10178.8          366.0 404.0 444.0       3.7
+     func     TT            103.6 298.2 10133.3          269.2 298.9 333.5       0.7
+     func     FF             83.7 240.5 10107.9          214.8 239.7 273.4      -0.8
+     tc_off   SS            139.3 400.7 10178.8                    stopped         -
+     tc_off   TT            103.6 298.6 10133.3                    stopped         -
+     tc_off   FF             83.7 241.0 10107.9                    stopped         -
+     shift    SS             354.5 404.2 5424.7          366.0 404.0 444.0      -0.2
+     shift    TT             256.2 300.9 5321.5          269.2 298.9 333.5      -2.0
+     shift    FF             202.0 242.4 5260.9          214.8 239.7 273.4      -2.7
+     capture  SS             354.5 402.9 1012.7          366.0 404.0 444.0       1.1
+     capture  TT              256.2 299.5 909.5          269.2 298.9 333.5      -0.7
+     capture  FF              202.0 241.1 848.9          214.8 239.7 273.4      -1.4
+     mbist    SS            139.3 400.3 10178.8          366.0 404.0 444.0       3.7
+     mbist    TT            103.6 298.2 10133.3          269.2 298.9 333.5       0.7
+     mbist    FF             83.7 240.5 10107.9          214.8 239.7 273.4      -0.8
+   PASS flat_timing
 
 Ports and clocks
 ----------------
@@ -158,19 +157,19 @@ block beyond the specification's external delay.
      - worst endpoint
    * - output setup
      - SS
-     - 0.0
+     - 7.9
      - 
    * - output setup
      - FF
-     - 260.5
+     - 248.2
      - 
    * - output hold
      - SS
-     - 74.4
+     - 88.5
      - 
    * - output hold
      - FF
-     - 33.1
+     - 44.2
      - 
 
 .. list-table::
@@ -189,11 +188,11 @@ block beyond the specification's external delay.
      - 60
      - 311.9
    * - ``flores_udp``
-     - 45.5
+     - 43.0
      - 58.8
-     - 50.0
+     - 51.1
      - 60
-     - 364.6
+     - 379.2
 
 Power and drop
 --------------
@@ -219,18 +218,18 @@ against the 3% limit.
      - 3.0
    * - VDD_TC
      - 0.09
-     - 0.00
-     - 0.09
-     - 0.11
+     - 0.29
+     - 0.38
+     - 0.47
      - 3.0
    * - VSS
      - 0.10
-     - 2.36
-     - 2.46
-     - 3.08
+     - 2.38
+     - 2.48
+     - 3.10
      - 3.0
 
-Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 62.8 mW (estimates).
+Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 77.9 mW (estimates).
 
 Size and threshold mix
 ----------------------
@@ -240,8 +239,8 @@ Size and threshold mix
    SLVT share of kit cells (at most 35%)
      level           cells     slvt share %
      udp_copy        48001     2257     4.7
-     flores_udp      25644      811     3.2
-     both            73645     3068     4.2
+     flores_udp      26508      809     3.1
+     both            74509     3066     4.1
    PASS figures
 
-Placed cells: ``udp_copy`` 48001, top 25644.
+Placed cells: ``udp_copy`` 48001, top 26508.

@@ -13,21 +13,18 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-The design is **not signed off**. `udp_copy` is: its sign-off (run 82) of
-run 79 gives SIGNOFF PASS, with setup +3.5 ps, hold +9.5 ps, port-register
-skew 40.5 ps and a drop of 0.10%. The top was built on that partition in the
-seventh closure round and built again by make with the timing ECO stage in
-the eighth (records "Closure, seventh round" and "Closure, eighth round"
-under `runs/`, run 86). Its sign-off (run 87) meets setup (+3.6 ps) and hold
-(+4.3 ps) in every mode and corner and passes every check but the drop at
-the register files, 2.52% against the top's 2.1% share, which the locked
-limits reach by adding the specification's 2.0 mW per register file to the
-model's own 4.7 mW. Levels failed in run 87 only because `udp_copy`'s GDS
-had been written again from the same database. The own checks of flat
-timing (the partition's registers 29.8 ps behind the top's at SS against
-15 ps, in runs 79 and 80), starting utilization (54.4% against 54%) and the
-summed drop fail. Every miss stands in `signoff/pending` with its figure and
-cause.
+The design is **not signed off**. Both levels were built by make from a
+clean checkout in the ninth closure round (record "Closure, ninth round"
+under `runs/`, runs 92 and 93). `udp_copy`'s sign-off (run 94) gives SIGNOFF
+PASS, with setup +3.5 ps, hold +9.5 ps and a drop of 0.10%. The top's
+sign-off (run 95) meets setup (+6.0 ps) and hold (+2.7 ps) in every mode and
+corner and passes every check but the drop at the register files, 2.52%
+against the top's 2.1% share, which the locked limits reach by adding the
+specification's 2.0 mW per register file to the model's own 4.7 mW. Flat
+timing across both levels passes in every mode and corner, with the
+partition's registers 3.7 ps behind the top's at SS. The own checks of
+starting utilization (54.37% against 54%) and the summed drop fail. Every
+miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
 into `rtl/` directly, each with its reason (a report, a review or a failing
@@ -43,25 +40,25 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.5 ps (func SS), hold +9.5 ps (FF) | 79, 82 |
-| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.6 ps (SS), hold +4.3 ps (FF), after three threshold swaps on the routed database; flat timing in the run record | 86, 87 |
-| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; skew 40.5 ps (`udp_copy`) and 42.8 ps (top), clock-pin slew 45.6 and 50.0 ps | 82, 83 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 82, 83 |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 82, 83 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.5 ps (func SS), hold +9.5 ps (FF) | 92, 94 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +6.0 ps (SS), hold +2.7 ps (FF); flat timing of both levels: setup +6.0 ps, hold +0.3 ps, boundary step 3.7, 0.7 and -0.8 ps at SS, TT and FF | 93, 95 |
+| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; skew 40.5 ps (`udp_copy`) and 43.0 ps (top), clock-pin slew 45.6 and 51.1 ps | 82, 95 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 94, 95 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 94, 95 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | runs 82, 83, CI |
 | mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 82, 83 |
-| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.2% (top), 4.2% over both | 82, 83 |
-| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.4% at placement (miss), 58.8% at the end | 80, 83 |
-| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.36% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW; summed over both levels VDD 2.52% and VSS 2.46% against 2.4% at the measured power (estimates) | 82, 83 |
-| power | | 15.0 mW `udp_copy`, 62.8 mW top, peak workload (estimates) | 82, 83 |
-| cells | about 50,000 placed | 41,085 synthesized and 48,001 placed cells with 7,331 um2 (`udp_copy`); top 25,644 placed cells and 3,523 um2; 73,645 over both levels | 82, 83 |
-| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 79, 80 |
-| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 82, 83 |
-| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 82, 83 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS (runs 82, 89); top FAIL in run 87: slack only for its emptied pending row (removed), levels for `udp_copy`'s GDS written again from the same database (passes alone, run 91), and ir on its limit row | 82, 87, 89, 91 |
+| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.1% (top), 4.1% over both | 92, 93 |
+| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.37% at placement (miss), 59.0% at the end | 93, 95 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW; summed over both levels VDD 2.52% and VSS 2.48% against 2.4% at the measured power (estimates) | 94, 95 |
+| power | | 15.0 mW `udp_copy`, 77.9 mW top with the partition, peak workload (estimates) | 94, 95 |
+| cells | about 50,000 placed | 41,085 synthesized and 48,001 cells in the final netlist with 7,331 um2 (`udp_copy`); top 26,508 cells and 3,599 um2; 74,509 over both levels | 92, 93 |
+| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 92, 93 |
+| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 94, 95 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 92 to 95 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS; top OPEN on ir alone, its limit row | 94, 95 |
 
-The `udp_copy` figures come from run 79 (commit 6a05c13) and the top's from
-run 80 (commit 20d5228), built by make on run 79's views.
+The figures of runs 92 to 95 come from commit 13ec609, built by make from a
+clean checkout. Rows that name runs 82 and 83 were not measured again.
 Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
@@ -71,13 +68,12 @@ estimates, and so are the power and drop figures. Open items stand in
 
 Release 1.0 is not made. `udp_copy` signs off, the top does not, and a
 release run (`signoff run --release`) would list every row of
-`signoff/pending`: at the top slack and the drop, and the own checks of flat
-timing, utilization and the summed drop. The margins note
-(`doc/margins.rst`, written by `scripts/margins_note.py`) gives the figures
-of runs 82 and 83, with flat timing of runs 80 and 79. The hand-off views
-(`make handoff`) were built from the finished databases of runs 79 and 80
-and the parasitics of runs 82 and 83, and `make check-timing-model` passes on
-them.
+`signoff/pending`: at the top the drop on its limit row, and the own checks
+of utilization and the summed drop. The margins note (`doc/margins.rst`,
+written by `scripts/margins_note.py`) gives the figures of runs 92 to 95.
+The hand-off views (`make handoff`) were built from the finished databases
+of runs 92 and 93 and the parasitics of runs 94 and 95, and
+`make check-timing-model` passes on them.
 
 ## Layout of the repository
 
