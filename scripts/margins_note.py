@@ -76,8 +76,10 @@ def port_rows(report):
                 status, text = item_text(report, "slack", f"{kind}/func/{corner}")
             except Missing:
                 continue
-            endpoint = re.search(r"\), (.*?);", text)
-            rows.append([kind.replace("_", " "), corner, f"{first_ns(text):.1f}", endpoint.group(1) if endpoint else ""])
+            path = re.search(r"\), (.+)$", text)
+            if not path:
+                raise Missing(f"no path in {text!r}")
+            rows.append([kind.replace("_", " "), corner, f"{first_ns(text):.1f}", f"``{path.group(1)}``"])
     return rows
 
 
@@ -102,13 +104,18 @@ def drop_rows(reports):
     return rows
 
 
-def log_lines(path, start):
+def log_lines(path, start, stop=None):
     if not path.is_file():
         raise Missing(f"{path} is missing")
     lines = path.read_text().splitlines()
     for index, line in enumerate(lines):
         if start in line:
-            return lines[index:]
+            block = [line]
+            for following in lines[index + 1:]:
+                if stop and re.match(stop, following):
+                    break
+                block.append(following)
+            return block
     raise Missing(f"{path} holds no line with {start!r}")
 
 
@@ -117,6 +124,8 @@ def main():
     parser.add_argument("--runs", required=True, help="the runs that gave the figures, as named in the run table")
     parser.add_argument("--out", default=str(ROOT / "doc" / "margins.rst"))
     parser.add_argument("--steps", default=str(ROOT / "build" / "signoff_steps"), help="logs of make signoff's steps")
+    parser.add_argument("--timing-model", default=str(ROOT / "build" / "checks" / "timing_model" / "compare.txt"),
+                        help="output of make check-timing-model")
     args = parser.parse_args()
     steps = Path(args.steps)
     reports = {level: load(ROOT / "build" / "signoff" / level / "report.json") for level in LEVELS}
@@ -144,7 +153,7 @@ def main():
     text += ["Flat timing", "-----------", "",
              "Both final netlists read together with sign-off's parasitics (own check, ``scripts/check_flat_timing.py``).",
              "The boundary column is the partition's mean register arrival minus the top's.", "", ".. code-block:: text", ""]
-    text += ["   " + line for line in log_lines(steps / "flat_timing.log", "flat WNS")]
+    text += [("   " + line).rstrip() for line in log_lines(steps / "flat_timing.log", "flat WNS")]
     text += [""]
 
     text += ["Ports and clocks", "----------------", "",
@@ -152,7 +161,7 @@ def main():
              "block beyond the specification's external delay.", ""]
     for level in LEVELS:
         text += [f"``{level}``", ""]
-        text += table(["budget", "corner", "slack", "worst endpoint"], port_rows(reports[level]))
+        text += table(["budget", "corner", "slack", "worst path"], port_rows(reports[level]))
     clock_rows = []
     for level in LEVELS:
         clock_rows.append([f"``{level}``", f"{1000.0 * figure(reports[level], 'port_skew_ns'):.1f}", "58.8",
@@ -169,8 +178,16 @@ def main():
     text += [f"Power on the workload run: ``udp_copy`` {figure(reports['udp_copy'], 'power_mw'):.1f} mW, the top with it "
              f"{figure(reports['flores_udp'], 'power_mw'):.1f} mW (estimates).", ""]
 
+    text += ["Timing model", "------------", "",
+             "The top's hand-off timing model against flat timing of both final netlists at the same ports",
+             "(``make check-timing-model``), as the spread of model less flat over each group's arcs.", "",
+             ".. code-block:: text", ""]
+    text += [("   " + line).rstrip() for line in log_lines(Path(args.timing_model), "timing model less flat timing")]
+    text += [""]
+
     text += ["Size and threshold mix", "----------------------", "", ".. code-block:: text", ""]
-    text += ["   " + line for line in log_lines(steps / "figures.log", "SLVT share")]
+    text += [("   " + line).rstrip() for line in log_lines(steps / "figures.log", "SLVT share", r"^\S")]
+    text += [("   " + line).rstrip() for line in log_lines(steps / "figures.log", "starting utilization", r"^(static drop|PASS|FAIL)")]
     text += ["", f"Placed cells: ``udp_copy`` {figure(reports['udp_copy'], 'placed_cells')}, top "
              f"{figure(reports['flores_udp'], 'placed_cells')}.", ""]
 
