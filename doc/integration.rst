@@ -102,12 +102,11 @@ ports as launched and captured at that mean.
      - south
      - 8 ns of the 20 ns ``tck`` period
 
-The scan ports are timed at 470 ps in every mode. In the database of run 47
-every functional port meets its budget, but the ``scan_out`` pins of the
-partition's chains miss it in mission mode by up to 84 ps and the chain that
-ends on the TAP's falling-edge TDO flop misses it in capture by 85 ps. The
-tester must therefore strobe ``scan_out`` only in shift, at the 10 ns shift
-period.
+The scan ports are timed at 470 ps in every mode. In the database of run 98
+every port meets its budget in every mode. The tightest is ``scan_out[23]``
+in mission mode, 7.7 ps inside its budget at SS, so a tester that strobes
+``scan_out`` only in shift, at the 10 ns shift period, keeps more than 5 ns
+of margin.
 
 Test access
 -----------
@@ -183,8 +182,9 @@ finished databases and the last sign-off run. They are built, not committed.
 
 The timing model is written without a driving cell on the clock pins, and
 ``make check-timing-model`` compares its port arcs with flat timing of the two
-final netlists. For runs 47 and 41 every functional port's arcs agree within
-0.1 ps. The scan ports' hold arcs are up to 46 ps more optimistic than flat
-timing, and the TT and FF models give a clock-tree path far shorter than the
-flat one, so hold at the scan pins and clock latency must be taken from flat
-timing or the SS model.
+final netlists. For runs 96 and 98 every functional port's arcs agree within
+0.1 ps at every corner. The scan inputs' hold arcs are up to 32.9 ps more
+optimistic than flat timing (``scan_in[13]`` at SS), and the model's longest
+clock-tree path is 386 ps (SS), 283 ps (TT) and 230 ps (FF) shorter than the
+flat one, so hold at the scan pins and the clock latency must be taken from
+flat timing.

@@ -1,7 +1,7 @@
 FLORES-UDP margins
 ==================
 
-The figures below come from runs 92 to 95 of the run table and were written from their sign-off
+The figures below come from runs 96, 98, 99 and 102 of the run table and were written from their sign-off
 reports and the project's own checks by ``scripts/margins_note.py``. Slacks are at 5% OCV with 35 ps of
 setup and 8 ps of hold uncertainty, on extracted parasitics. The register-file and descriptor macros have
 a typical timing view and planning power only, so every slack into or out of a macro, the power and the
@@ -50,25 +50,25 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - 6.0 / 21.2
-     - 161.6 / 11.4
-     - 234.0 / 2.7
+     - 7.7 / 19.4
+     - 160.4 / 11.8
+     - 233.8 / 3.2
    * - ``tc_off``
-     - 6.0 / 21.2
-     - 191.7 / 13.7
-     - 233.4 / 5.7
+     - 9.2 / 20.0
+     - 191.6 / 11.8
+     - 233.4 / 5.3
    * - ``shift``
-     - 697.0 / 21.2
-     - 826.3 / 13.7
-     - 896.4 / 5.7
+     - 697.3 / 18.9
+     - 825.8 / 11.8
+     - 896.5 / 5.3
    * - ``capture``
-     - 6.0 / 21.1
-     - 193.0 / 12.2
-     - 234.0 / 2.9
+     - 9.2 / 18.9
+     - 192.2 / 11.7
+     - 233.9 / 3.2
    * - ``mbist``
-     - 6.0 / 21.2
-     - 161.6 / 11.4
-     - 234.0 / 2.7
+     - 7.7 / 19.4
+     - 160.4 / 11.8
+     - 233.8 / 3.2
 
 Flat timing
 -----------
@@ -80,38 +80,38 @@ The boundary column is the partition's mean register arrival minus the top's.
 
    flat WNS in ps
      mode     corner     setup      hold   drivers without parasitics
-     func     SS           6.0      18.4                         1143
-     func     TT         161.4       8.9                         1143
-     func     FF         235.5       1.3                         1143
-     tc_off   SS           6.0      21.2                         1143
-     tc_off   TT         191.8      13.7                         1143
-     tc_off   FF         233.5       5.7                         1143
-     shift    SS         695.6      21.2                         1143
-     shift    TT         825.5      13.7                         1143
-     shift    FF         896.9       5.7                         1143
-     capture  SS           6.0      18.3                         1143
-     capture  TT         192.2       8.8                         1143
-     capture  FF         234.5       0.3                         1143
-     mbist    SS           6.0      18.4                         1143
-     mbist    TT         161.4       8.9                         1143
-     mbist    FF         235.5       1.3                         1143
+     func     SS           9.2      15.4                         1143
+     func     TT         160.1       8.9                         1143
+     func     FF         236.6       2.4                         1143
+     tc_off   SS           9.2      19.9                         1143
+     tc_off   TT         191.7      11.8                         1143
+     tc_off   FF         233.4       5.3                         1143
+     shift    SS         696.4      16.0                         1143
+     shift    TT         827.7      11.8                         1143
+     shift    FF         898.4       5.3                         1143
+     capture  SS           9.2      16.0                         1143
+     capture  TT         194.1      10.4                         1143
+     capture  FF         235.8       1.5                         1143
+     mbist    SS           9.2      15.4                         1143
+     mbist    TT         160.1       8.9                         1143
+     mbist    FF         236.6       2.4                         1143
    late insertion delay at the registers in ps: min, mean, max (skew is max - min); boundary is the partition's mean less the top's
      mode     corner                        top                   udp_copy  boundary
-     func     SS            139.3 400.3 10178.8          366.0 404.0 444.0       3.7
-     func     TT            103.6 298.2 10133.3          269.2 298.9 333.5       0.7
-     func     FF             83.7 240.5 10107.9          214.8 239.7 273.4      -0.8
-     tc_off   SS            139.3 400.7 10178.8                    stopped         -
-     tc_off   TT            103.6 298.6 10133.3                    stopped         -
-     tc_off   FF             83.7 241.0 10107.9                    stopped         -
-     shift    SS             354.5 404.2 5424.7          366.0 404.0 444.0      -0.2
-     shift    TT             256.2 300.9 5321.5          269.2 298.9 333.5      -2.0
-     shift    FF             202.0 242.4 5260.9          214.8 239.7 273.4      -2.7
-     capture  SS             354.5 402.9 1012.7          366.0 404.0 444.0       1.1
-     capture  TT              256.2 299.5 909.5          269.2 298.9 333.5      -0.7
-     capture  FF              202.0 241.1 848.9          214.8 239.7 273.4      -1.4
-     mbist    SS            139.3 400.3 10178.8          366.0 404.0 444.0       3.7
-     mbist    TT            103.6 298.2 10133.3          269.2 298.9 333.5       0.7
-     mbist    FF             83.7 240.5 10107.9          214.8 239.7 273.4      -0.8
+     func     SS            137.2 400.3 10182.0          365.5 403.4 443.5       3.1
+     func     TT            102.1 298.3 10136.8          268.7 298.4 333.1       0.1
+     func     FF             82.5 240.6 10111.4          214.4 239.2 273.0      -1.4
+     tc_off   SS            137.2 400.7 10182.0                    stopped         -
+     tc_off   TT            102.1 298.7 10136.8                    stopped         -
+     tc_off   FF             82.5 241.1 10111.4                    stopped         -
+     shift    SS             358.0 404.2 5423.2          365.5 403.4 443.5      -0.7
+     shift    TT             259.3 300.9 5319.8          268.7 298.4 333.1      -2.5
+     shift    FF             204.0 242.4 5259.2          214.4 239.2 273.0      -3.2
+     capture  SS             358.0 402.8 1011.2          365.5 403.4 443.5       0.6
+     capture  TT              259.3 299.6 907.8          268.7 298.4 333.1      -1.2
+     capture  FF              204.0 241.1 847.2          214.4 239.2 273.0      -1.9
+     mbist    SS            137.2 400.3 10182.0          365.5 403.4 443.5       3.1
+     mbist    TT            102.1 298.3 10136.8          268.7 298.4 333.1       0.1
+     mbist    FF             82.5 240.6 10111.4          214.4 239.2 273.0      -1.4
    PASS flat_timing
 
 Ports and clocks
@@ -128,23 +128,23 @@ block beyond the specification's external delay.
    * - budget
      - corner
      - slack
-     - worst endpoint
+     - worst path
    * - output setup
      - SS
      - 327.3
-     - 
+     - ``u_desc_table.u_bank_low.bist_fail$_SDFFE_PP0P_/QN to bist_fail[0]``
    * - output setup
      - FF
      - 481.7
-     - 
+     - ``u_desc_table.u_bank_low.bist_fail$_SDFFE_PP0P_/QN to bist_fail[0]``
    * - output hold
      - SS
      - 66.6
-     - 
+     - ``walk_data[215]$_SDFF_PP0_/QN to walk_data[215]``
    * - output hold
      - FF
      - 29.2
-     - 
+     - ``walk_data[215]$_SDFF_PP0_/QN to walk_data[215]``
 
 ``flores_udp``
 
@@ -154,23 +154,23 @@ block beyond the specification's external delay.
    * - budget
      - corner
      - slack
-     - worst endpoint
+     - worst path
    * - output setup
      - SS
-     - 7.9
-     - 
+     - 7.7
+     - ``configuration.clock_on_delayed$_SDFF_PN0_/QN to scan_out[23]``
    * - output setup
      - FF
-     - 248.2
-     - 
+     - 245.0
+     - ``configuration.clock_on_delayed$_SDFF_PN0_/QN to scan_out[21]``
    * - output hold
      - SS
-     - 88.5
-     - 
+     - 89.4
+     - ``req1_data[35]$_SDFFE_PN0P_/QN to req1_data[35]``
    * - output hold
      - FF
-     - 44.2
-     - 
+     - 45.8
+     - ``req1_data[74]$_SDFFE_PN0P_/QN to req1_data[74]``
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,9 @@ block beyond the specification's external delay.
      - 60
      - 311.9
    * - ``flores_udp``
-     - 43.0
+     - 39.9
      - 58.8
-     - 51.1
+     - 46.0
      - 60
      - 379.2
 
@@ -229,7 +229,72 @@ against the 3% limit.
      - 3.10
      - 3.0
 
-Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 77.9 mW (estimates).
+Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 77.8 mW (estimates).
+
+Timing model
+------------
+
+The top's hand-off timing model against flat timing of both final netlists at the same ports
+(``make check-timing-model``), as the spread of model less flat over each group's arcs.
+
+.. code-block:: text
+
+   timing model less flat timing in ps, clock-to-output with 5 fF on the port; a negative figure is a model more optimistic than the flat netlists
+
+   slow (SS)
+     group    ports  arcs             setup              hold   clock-to-output        clock tree           through
+     iss_        68   135        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     opnd_      141   141                 -                 -        0.0 .. 0.0                 -                 -
+     req0_      114   115        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     req1_      114   115        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     fill_      265   529        0.0 .. 0.0       -0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     tap_         3     6        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     scan_       61    94      -6.2 .. 43.0      -32.9 .. 5.2        0.0 .. 0.0                 -                 -
+     other        5    11        0.0 .. 0.0                 -                 -     -386.0 .. 4.2                 -
+     all        771  1146      -6.2 .. 43.0      -32.9 .. 5.2        0.0 .. 0.0     -386.0 .. 4.2                 -
+     without arcs on both sides: test_mode
+
+   typical (TT)
+     group    ports  arcs             setup              hold   clock-to-output        clock tree           through
+     iss_        68   135        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     opnd_      141   141                 -                 -        0.0 .. 0.0                 -                 -
+     req0_      114   115        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     req1_      114   115        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     fill_      265   529        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     tap_         3     6        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     scan_       61    94      -4.7 .. 26.0      -22.1 .. 4.4        0.0 .. 0.0                 -                 -
+     other        5    11        0.0 .. 0.0                 -                 -     -283.1 .. 0.0                 -
+     all        771  1146      -4.7 .. 26.0      -22.1 .. 4.4        0.0 .. 0.0     -283.1 .. 0.0                 -
+     without arcs on both sides: test_mode
+
+   fast (FF)
+     group    ports  arcs             setup              hold   clock-to-output        clock tree           through
+     iss_        68   135        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     opnd_      141   141                 -                 -        0.0 .. 0.0                 -                 -
+     req0_      114   115        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     req1_      114   115        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     fill_      265   529        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     tap_         3     6        0.0 .. 0.0        0.0 .. 0.0        0.0 .. 0.0                 -                 -
+     scan_       61    94      -3.4 .. 15.6      -16.2 .. 3.3        0.0 .. 0.0                 -                 -
+     other        5    11        0.0 .. 0.0                 -                 -     -229.5 .. 0.0                 -
+     all        771  1146      -3.4 .. 15.6      -16.2 .. 3.3        0.0 .. 0.0     -229.5 .. 0.0                 -
+     without arcs on both sides: test_mode
+
+   largest difference of each figure
+     corner   figure                ps  arc
+     slow     setup               43.0  scan_in[13] setup_rising clk (model -125.9, flat -168.8)
+     slow     hold               -32.9  scan_in[13] hold_rising clk (model 192.7, flat 225.5)
+     slow     clock-to-output      0.0  fill_ready rising_edge clk (model 916.7, flat 916.7)
+     slow     clock tree        -386.0  clk max_clock_tree_path positive_unate (model 59.4, flat 445.4)
+     typical  setup               26.0  scan_in[13] setup_rising clk (model -101.2, flat -127.2)
+     typical  hold               -22.1  scan_in[13] hold_rising clk (model 138.4, flat 160.5)
+     typical  clock-to-output      0.0  fill_ready rising_edge clk (model 694.5, flat 694.5)
+     typical  clock tree        -283.1  clk max_clock_tree_path positive_unate (model 47.5, flat 330.6)
+     fast     setup               15.6  scan_in[13] setup_rising clk (model -84.1, flat -99.7)
+     fast     hold               -16.2  scan_in[13] hold_rising clk (model 110.7, flat 126.9)
+     fast     clock-to-output      0.0  fill_ready rising_edge clk (model 564.8, flat 564.8)
+     fast     clock tree        -229.5  clk max_clock_tree_path positive_unate (model 40.6, flat 270.1)
+   PASS timing_model
 
 Size and threshold mix
 ----------------------
@@ -239,8 +304,11 @@ Size and threshold mix
    SLVT share of kit cells (at most 35%)
      level           cells     slvt share %
      udp_copy        48001     2257     4.7
-     flores_udp      26508      809     3.1
-     both            74509     3066     4.1
-   PASS figures
+     flores_udp      26492      808     3.0
+     both            74493     3065     4.1
+   FAIL figures: starting utilization at placement (at most 54%)
+     placed: top cells 3239 um2, udp_copy cells 6403 um2, macros 5359 um2, top core 27589 um2, utilization 54.4%
+     final:  top cells 3597 um2, udp_copy cells 7331 um2, macros 5359 um2, top core 27589 um2, utilization 59.0% (not judged)
+   starting utilization 54.37% is above 54%
 
-Placed cells: ``udp_copy`` 48001, top 26508.
+Placed cells: ``udp_copy`` 48001, top 26492.

@@ -481,6 +481,12 @@ The outline was fixed from the first synthesis of the full-size RTL and frozen
 with it. The rows and sites round the core to 54.04% of that netlist, and
 later RTL changes leave the outline where it is.
 
+The collar stage flops added during closure take the starting utilization to
+54.37% at placement, above the 54% target. Cores that reach into the die's
+1.08 um margin give 53.6% to 53.8%, but each overflowed at global route in
+the west fill strip (record "Closure, tenth round"), so the core stays as
+frozen and the miss is listed as open.
+
 The requirements estimate about 50,000 placed cells. The synthesized design
 has about 65,000 with four walkers (41,000 in ``udp_copy`` and 24,200 in the
 top level, macros included), because each walker takes about 3,500 cells and

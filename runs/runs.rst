@@ -972,3 +972,73 @@ column.
      - 0
      - 3,599
      - Closure, ninth round
+   * - 96
+     - ``udp_copy``
+     - make from a clean checkout on a replaced machine, to its views: the same figures as runs 79 and 92
+     - +3.8
+     - 0.00
+     - +9.7 FF
+     - 0
+     - 0
+     - 7,331
+     - Closure, tenth round
+   * - 97
+     - ``flores_udp``
+     - core margin 0.54 um with every object placed from the core edge: three root buffers; stopped after global route (overflow 36, then 22 with repair)
+     - -13.7
+     -
+     - -133.0 FF
+     - 22
+     -
+     -
+     - Closure, tenth round
+   * - 98
+     - ``flores_udp``
+     - make from synthesis at commit 52b86ab on run 96's views: two root buffers; global route overflow 0, +2.8 ps, +5.0 ps, 363 cells; eco 894 cells; three swaps
+     - +7.8
+     - 0.00
+     - +3.3 FF
+     - 0
+     - 0
+     - 3,597
+     - Closure, tenth round
+   * - 99
+     - ``udp_copy``
+     - sign-off of run 96 with a record: SIGNOFF PASS
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Closure, tenth round
+   * - 100
+     - ``flores_udp``
+     - core margin 0.54 um with objects, straps and bumps kept where run 98 has them: starting utilization 53.6%; stopped after global route (overflow 11, then 5 with repair; 269 hold misses)
+     - +4.2
+     -
+     - -70.3 FF
+     - 5
+     -
+     -
+     - Closure, tenth round
+   * - 101
+     - ``flores_udp``
+     - as run 100 with the west core edge kept at 1.08 um: starting utilization 53.8%; first global route overflow 197, stopped during repair
+     -
+     -
+     -
+     - 197
+     -
+     -
+     - Closure, tenth round
+   * - 102
+     - ``flores_udp``
+     - sign-off of run 98 with a record: every check passes but ir, on its limit row (2.52% VDD, 2.38% VSS)
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     -
+     - 0
+     - 3,597
+     - Closure, tenth round

@@ -1,19 +1,19 @@
 name,figure,value
 flores_udp,bench_copy_gbps,217.6
 flores_udp,bench_first_request_cycles,11
-flores_udp,cell_area_um2,3599.29
+flores_udp,cell_area_um2,3597.12
 flores_udp,core_area_um2,27589
 flores_udp,die_area_um2,28354.7
 flores_udp,excepted_endpoints,1825
 flores_udp,exceptions,32
-flores_udp,hold_slack_ns,0.002705
+flores_udp,hold_slack_ns,0.003158
 flores_udp,max_delays_ns,1.176
 flores_udp,period_ns,1.176
-flores_udp,power_mw,77.8508
-flores_udp,setup_slack_ns,0.006007
+flores_udp,power_mw,77.8494
+flores_udp,setup_slack_ns,0.007733
 flores_udp,synth_cells,24180
 flores_udp,timed_endpoints,41821
-flores_udp,wire_length_um,246607
+flores_udp,wire_length_um,246970
 udp_copy,bench_copy_gbps,217.6
 udp_copy,bench_first_request_cycles,11
 udp_copy,cell_area_um2,7330.65
