@@ -1042,3 +1042,43 @@ column.
      - 0
      - 3,597
      - Closure, tenth round
+   * - 103
+     - ``udp_copy``
+     - ``make signoff`` from a clean checkout of commit 7db0b30, to its views: every stage report and view as run 96
+     - +3.8
+     - 0.00
+     - +9.7 FF
+     - 0
+     - 0
+     - 7,331
+     - Sign-off from a clean checkout
+   * - 104
+     - ``flores_udp``
+     - ``make signoff``, the top on run 103's views: every stage report as run 98
+     - +7.8
+     - 0.00
+     - +3.3 FF
+     - 0
+     - 0
+     - 3,597
+     - Sign-off from a clean checkout
+   * - 105
+     - ``udp_copy``
+     - ``make signoff``, sign-off of run 103 with a record: SIGNOFF PASS
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Sign-off from a clean checkout
+   * - 106
+     - ``flores_udp``
+     - ``make signoff``, sign-off of run 104 with a record: every check passes but ir, on its limit row (2.52% VDD, 2.38% VSS); own checks pass but the figures check (utilization 54.37%, summed drop)
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     -
+     - 0
+     - 3,597
+     - Sign-off from a clean checkout
