@@ -325,5 +325,24 @@ check-test-cases:
 	python3 scripts/check_scan.py udp_copy --netlist $(CASE_NETLIST_udp_copy) --chains $(CASES)/scan_chains_swapped.txt \
 	  > $(CASES)/scan_chains_swapped.log 2>&1 || status=$$?; \
 	[ $$status -eq 1 ] && grep -q '^FAIL scan_udp_copy: chain 18: scan_out follows scan_in after [0-9]* shifts .*, but the chain file gives [0-9]* cells' $(CASES)/scan_chains_swapped.log
+	sed -f tests/cases/reset_rst_n_cut.sed $(CASE_NETLIST_flores_udp) > $(CASES)/reset_rst_n_cut.v
+	status=0; \
+	python3 scripts/check_reset.py flores_udp --netlist $(CASES)/reset_rst_n_cut.v --copy-netlist $(CASE_NETLIST_udp_copy) \
+	  > $(CASES)/reset_rst_n_cut.log 2>&1 || status=$$?; \
+	[ $$status -eq 1 ] && grep -q '^FAIL reset_flores_udp: iss_credit is 0*x at ' $(CASES)/reset_rst_n_cut.log
+	sed -f tests/cases/reset_tc_reset_cut.sed $(CASE_NETLIST_udp_copy) > $(CASES)/reset_tc_reset_cut.v
+	status=0; \
+	python3 scripts/check_reset.py udp_copy --netlist $(CASES)/reset_tc_reset_cut.v \
+	  > $(CASES)/reset_tc_reset_cut.log 2>&1 || status=$$?; \
+	[ $$status -eq 1 ] && grep -q '^FAIL reset_udp_copy: walk_valid is 0*x* at ' $(CASES)/reset_tc_reset_cut.log
+	sed -f tests/cases/slvt_everywhere.sed $(CASE_NETLIST_flores_udp) > $(CASES)/slvt_everywhere.v
+	status=0; \
+	python3 scripts/check_figures.py --only slvt --netlist flores_udp=$(CASES)/slvt_everywhere.v --netlist udp_copy=$(CASE_NETLIST_udp_copy) \
+	  > $(CASES)/slvt_everywhere.log 2>&1 || status=$$?; \
+	[ $$status -eq 1 ] && grep -q '^SLVT share above 35% in flores_udp, both$$' $(CASES)/slvt_everywhere.log
+	status=0; \
+	python3 scripts/check_figures.py --only ir --report flores_udp=tests/cases/ir_drop_flores_udp.json --report udp_copy=tests/cases/ir_drop_udp_copy.json \
+	  > $(CASES)/ir_drop.log 2>&1 || status=$$?; \
+	[ $$status -eq 1 ] && grep -q '^drop above 2.4% on VDD_TC$$' $(CASES)/ir_drop.log
 
 .PHONY: check-test-cases

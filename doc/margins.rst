@@ -306,7 +306,7 @@ Size and threshold mix
      udp_copy        48001     2257     4.7
      flores_udp      26492      808     3.0
      both            74493     3065     4.1
-   FAIL figures: starting utilization at placement (at most 54%)
+   starting utilization at placement (at most 54%)
      placed: top cells 3239 um2, udp_copy cells 6403 um2, macros 5359 um2, top core 27589 um2, utilization 54.4%
      final:  top cells 3597 um2, udp_copy cells 7331 um2, macros 5359 um2, top core 27589 um2, utilization 59.0% (not judged)
    starting utilization 54.37% is above 54%

@@ -105,6 +105,14 @@ What was not done
 
 ``make handoff`` and ``make check-timing-model`` are not part of ``make
 signoff`` and were not run on this build. The hand-off views of the
-tenth round stand, since the databases match. The figures check's habit of
-stopping at its first failing part hides the later parts' figures in a
-``make signoff`` log, and it was not changed.
+tenth round stand, since the databases match.
+
+After the run, the figures check was changed to run every part and fail at
+the end, so that one miss no longer hides the figures of the parts after
+it, and ``doc/margins.rst`` was written again from its output (only the
+heading line of the utilization block changed). The bad cases of the reset,
+SLVT and summed-drop checks, which had been kept in ``tests/cases/`` but run
+by no target of the Makefile, were added to ``make check-test-cases``.
+That target was run on the tenth round's build folder, whose databases
+match these runs. The changed figures check and test cases were not part of
+this ``make signoff``.

@@ -175,18 +175,29 @@ def main():
         if unknown:
             raise common.CheckFailed(f"unknown part {', '.join(sorted(unknown))}")
         databases = paths(args.odb, lambda level: common.ROOT / "build" / "signoff" / level / "layout" / "final.odb")
-        lines = []
+        checks = []
         if "slvt" in parts:
             if args.netlist or not args.odb:
-                lines += slvt(paths(args.netlist, common.final_netlist), False)
+                checks.append(lambda: slvt(paths(args.netlist, common.final_netlist), False))
             else:
-                lines += slvt(databases, True)
+                checks.append(lambda: slvt(databases, True))
         if "utilization" in parts:
             placed = paths(args.placed, lambda level: common.ROOT / "build" / level / "placed.odb")
-            lines += utilization(placed, databases)
+            checks.append(lambda: utilization(placed, databases))
         if "ir" in parts:
-            lines += ir(paths(args.report, lambda level: common.ROOT / "build" / "signoff" / level / "report.json"))
-        return lines
+            checks.append(lambda: ir(paths(args.report, lambda level: common.ROOT / "build" / "signoff" / level / "report.json")))
+
+        # every part runs, so that one miss does not hide the figures of the parts after it
+        blocks, failed = [], False
+        for check in checks:
+            try:
+                blocks.append("\n".join(check()))
+            except common.CheckFailed as error:
+                blocks.append(str(error))
+                failed = True
+        if failed:
+            raise common.CheckFailed("\n".join(blocks))
+        return blocks
 
     common.report("figures", body)
 

@@ -110,7 +110,7 @@ def log_lines(path, start, stop=None):
     lines = path.read_text().splitlines()
     for index, line in enumerate(lines):
         if start in line:
-            block = [line]
+            block = [re.sub(r"^(PASS|FAIL) \w+: ", "", line)]
             for following in lines[index + 1:]:
                 if stop and re.match(stop, following):
                     break

@@ -146,4 +146,9 @@ points in `signoff/flores_udp.sources.toml` from the bump map.
 Where the sign-off command cannot judge an item, the project's own script
 under `scripts/` stands in: scan flush, four-state reset and isolation
 simulations, MBIST on the final netlist, SLVT share, utilization, the summed
-drop and flat timing. Each has a bad case in `tests/cases/` that it fails on.
+drop and flat timing. The bad cases in `tests/cases/` run under `make
+ci` (the floorplan check), `make check-test-cases`,
+`check-isolation-cases` and `check-upf-cases`, each
+expecting its check to fail for its own cause. Utilization and flat timing
+have no bad case there, and their failures were seen on the design's own
+databases (records "Closure, third round" and "Closure, tenth round").
