@@ -13,6 +13,7 @@ THREADS := 8
 ROUTE_THREADS := 12
 OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+STA := sta -threads $(THREADS) -no_init -no_splash -exit
 YOSYS := yosys
 KLAYOUT := klayout
 SIGNOFF := signoff
@@ -239,11 +240,17 @@ check-upf-cases: build/flores_udp/synth.v $(VIEWS_flores_udp)
 	  > build/checks/upf/clamp_removed.log 2>&1 || status=$$?; \
 	[ $$status -eq 1 ] && grep -q '^fail: copy/walk_data\[17\] reaches walk_data_17_bypass/A without a clamp' build/checks/upf/clamp_removed.log
 
-# Sign-off from a clean checkout: both levels to GDS, a whole sign-off run of each, then the project's own checks.
-# As in ci, every step runs whatever failed before it, and the target fails at the end if any step did.
+# Sign-off from a clean checkout: both levels to GDS, a whole sign-off run of each, the project's own checks, and
+# the hand-off views with their timing model check. As in ci, every step runs whatever failed before it, and the
+# target fails at the end if any step did. The partition's sign-off and its own checks run beside the top's
+# flow, which reads nothing that they write, and the hand-off runs beside the top's checks. The checks that
+# simulate netlists share build/checks/models, so they never run two at a time, and the one make beside
+# another is the hand-off's, after every make whose prerequisites share its stage stamps.
 SIGNOFF_JOBS ?= 8
 # the figures of a whole run are recorded in runs/signoff.csv; SIGNOFF_RECORD= leaves the record as it is
 SIGNOFF_RECORD ?= --record
+# a release run gives SIGNOFF_RELEASE=--release, which holds both levels to the release bars
+SIGNOFF_RELEASE ?=
 # make is called through a variable, so make -n prints the steps and runs none of them
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff:
@@ -256,21 +263,32 @@ signoff:
 	}; \
 	step final_udp_copy $(SIGNOFF_MAKE) build/udp_copy/final.gds; \
 	step views_udp_copy $(SIGNOFF_MAKE) views-udp_copy; \
+	{ \
+	  step signoff_udp_copy $(SIGNOFF) run signoff/udp_copy.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    --out build/signoff/udp_copy; \
+	  step reset_udp_copy python3 scripts/check_reset.py udp_copy; \
+	  step scan_udp_copy python3 scripts/check_scan.py udp_copy; \
+	} & partition=$$!; \
 	step final_flores_udp $(SIGNOFF_MAKE) build/flores_udp/final.gds; \
-	step signoff_udp_copy $(SIGNOFF) run signoff/udp_copy.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/udp_copy; \
-	step signoff_flores_udp $(SIGNOFF) run signoff/flores_udp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/flores_udp; \
-	step reset_udp_copy python3 scripts/check_reset.py udp_copy; \
+	wait $$partition; \
+	step signoff_flores_udp $(SIGNOFF) run signoff/flores_udp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  --out build/signoff/flores_udp; \
+	step upf $(SIGNOFF_MAKE) check-upf; \
+	step upf_cases $(SIGNOFF_MAKE) check-upf-cases; \
+	{ \
+	  step handoff $(SIGNOFF_MAKE) handoff; \
+	  step timing_model $(SIGNOFF_MAKE) check-timing-model; \
+	  step timing_model_cases $(SIGNOFF_MAKE) check-timing-model-cases; \
+	} & views=$$!; \
 	step reset_flores_udp python3 scripts/check_reset.py flores_udp; \
 	step isolation python3 scripts/check_isolation.py; \
 	step isolation_cases $(SIGNOFF_MAKE) check-isolation-cases; \
-	step scan_udp_copy python3 scripts/check_scan.py udp_copy; \
 	step scan_flores_udp python3 scripts/check_scan.py flores_udp; \
 	step mbist python3 scripts/check_mbist.py; \
 	step test_cases $(SIGNOFF_MAKE) check-test-cases; \
 	step figures python3 scripts/check_figures.py; \
 	step flat_timing python3 scripts/check_flat_timing.py; \
-	step upf $(SIGNOFF_MAKE) check-upf; \
-	step upf_cases $(SIGNOFF_MAKE) check-upf-cases
+	wait $$views
 	@echo "steps:"; sed 's/^/  /' build/signoff_steps/status.txt
 	! grep -q '^FAIL' build/signoff_steps/status.txt
 
@@ -291,6 +309,7 @@ CHECKS_DIR ?= build/checks
 CASE_NETLIST_flores_udp ?= build/signoff/flores_udp/layout/final.v
 CASE_NETLIST_udp_copy ?= build/signoff/udp_copy/layout/final.v
 CASE_CHAINS_flores_udp ?= build/flores_udp/scan_chains.txt
+CASE_PLACED_flores_udp ?= build/flores_udp/placed.odb
 CASE_CHAINS_udp_copy ?= build/udp_copy/scan_chains.txt
 CASES = $(CHECKS_DIR)/cases
 check-test-cases:
@@ -344,5 +363,17 @@ check-test-cases:
 	python3 scripts/check_figures.py --only ir --report flores_udp=tests/cases/ir_drop_flores_udp.json --report udp_copy=tests/cases/ir_drop_udp_copy.json \
 	  > $(CASES)/ir_drop.log 2>&1 || status=$$?; \
 	[ $$status -eq 1 ] && grep -q '^drop above 2.4% on VDD_TC$$' $(CASES)/ir_drop.log
+	$(foreach case,core_enlarged cells_added,\
+	  echo 'read_db $(CASE_PLACED_flores_udp); source tests/cases/utilization_$(case).tcl; write_db $(CASES)/utilization_$(case).odb' \
+	    > $(CASES)/utilization_$(case).tcl; \
+	  $(OPENROAD) $(CASES)/utilization_$(case).tcl > $(CASES)/utilization_$(case)_edit.log 2>&1;)
+	status=0; \
+	python3 scripts/check_figures.py --only utilization --placed flores_udp=$(CASES)/utilization_core_enlarged.odb \
+	  > $(CASES)/utilization_core_enlarged.log 2>&1 || status=$$?; \
+	[ $$status -eq 1 ] && grep -q '^starting utilization 53\.[0-9][0-9]% is below 53\.5%$$' $(CASES)/utilization_core_enlarged.log
+	status=0; \
+	python3 scripts/check_figures.py --only utilization --placed flores_udp=$(CASES)/utilization_cells_added.odb \
+	  > $(CASES)/utilization_cells_added.log 2>&1 || status=$$?; \
+	[ $$status -eq 1 ] && grep -q '^starting utilization 54\.[0-9][0-9]% is not below 54\.5%$$' $(CASES)/utilization_cells_added.log
 
 .PHONY: check-test-cases

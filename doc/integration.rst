@@ -68,7 +68,7 @@ Clocks and resets
 ``clk`` runs at 850 MHz in mission mode and at 100 MHz for scan shift, on the
 same pin. ``tck`` runs at up to 50 MHz, asynchronous to ``clk``, and may be
 parked. The hand-off timing model gives the clock's insertion delay from
-``clk`` to the registers. ``rst_n`` and ``trst_n`` are asynchronous inputs with
+``clk`` and ``tck`` to the registers. ``rst_n`` and ``trst_n`` are asynchronous inputs with
 synchronizers inside the block. Because every flop has a synchronous reset,
 ``rst_n`` must be held low for at least three ``clk`` cycles and ``trst_n`` for
 at least three ``tck`` cycles with the clocks running. A TAP left unreset with
@@ -180,11 +180,31 @@ finished databases and the last sign-off run. They are built, not committed.
    * - power intent of both domains
      - ``flores_udp.upf``
 
-The timing model is written without a driving cell on the clock pins, and
-``make check-timing-model`` compares its port arcs with flat timing of the two
-final netlists. For runs 96 and 98 every functional port's arcs agree within
-0.1 ps at every corner. The scan inputs' hold arcs are up to 32.9 ps more
-optimistic than flat timing (``scan_in[13]`` at SS), and the model's longest
-clock-tree path is 386 ps (SS), 283 ps (TT) and 230 ps (FF) shorter than the
-flat one, so hold at the scan pins and the clock latency must be taken from
-flat timing.
+The timing model is written from the final netlists of both levels with both
+levels' sign-off parasitics, one corner to a session, so the partition is
+timed flat inside it. It gives setup and hold at every input, the late
+clock-to-output delay of every output as a table over the load, and the
+insertion delay from ``clk`` and ``tck`` to the registers as clock-tree paths.
+From ``clk`` to its rising-edge registers that delay is 311 to 408 ps at SS,
+229 to 309 ps at TT and 182 to 256 ps at FF. The model carries no on-chip
+variation derate and no clock uncertainty, which the chip's constraints add.
+
+The generator builds each output table from the driving cell alone and leaves
+out the resistance of the wire to the pin, which made ``scan_out[0]`` 22.8 ps
+early at SS. The tables are therefore moved to the flat arrival at the 5 fF
+that the constraints put on every output, and at other loads they follow the
+driving cell's slope. The output transition tables are the driving cell's as
+written, so a pin at the end of a long wire (``scan_out[0]``, 618 ps at SS in
+flat timing) has a slower edge than the model gives. The model has only the
+late clock-to-output delay, so a hold check at a receiver that reads it uses
+the late path, and the early one is not compared.
+
+``make check-timing-model`` compares every arc of the model with timing
+reported on the flat netlists (setup and hold from every input, clock to every
+output, and the clock arrival at the registers) and fails on an arc more than
+0.5 ps more optimistic than flat timing or a clock-tree path more than 1% off.
+For the databases of runs 103 and 104 (check run 107) all 3,462 compared arcs
+agree within 0.001 ps at every corner. The model of release 1.0, written from
+the top's netlist with the partition's Liberty views, fails the same check on
+560 arcs: its longest clock-tree path was 387 ps short at SS, and the hold of
+``scan_in[13]`` 32.9 ps optimistic.

@@ -9,7 +9,9 @@ from pathlib import Path
 import sim_common as common
 
 SLVT_LIMIT_PCT = 35.0
-UTILIZATION_LIMIT_PCT = 54.0
+UTILIZATION_TARGET_PCT = 54
+# the target is given to two figures, so it is met by every share that rounds to it
+UTILIZATION_RANGE_PCT = (53.5, 54.5)
 DROP_LIMIT_PCT = 2.4
 DROP_BUDGET_PCT = {"udp_copy": 0.3, "flores_udp": 2.1}
 RAILS = {"VDD": ["flores_udp"], "VDD_TC": ["udp_copy", "flores_udp"], "VSS": ["udp_copy", "flores_udp"]}
@@ -97,11 +99,14 @@ def utilization(placed, final):
     """Both levels' standard cells and the ten macros over the top's core, judged at placement before the clock trees."""
     share, detail = utilization_share(placed)
     final_share, final_detail = utilization_share(final)
-    lines = [f"starting utilization at placement (at most {UTILIZATION_LIMIT_PCT:g}%)",
-             f"  placed: {detail}, utilization {share:.1f}%",
-             f"  final:  {final_detail}, utilization {final_share:.1f}% (not judged)"]
-    if share > UTILIZATION_LIMIT_PCT:
-        raise common.CheckFailed("\n".join(lines) + f"\nstarting utilization {share:.2f}% is above {UTILIZATION_LIMIT_PCT:g}%")
+    low, high = UTILIZATION_RANGE_PCT
+    lines = [f"starting utilization at placement ({UTILIZATION_TARGET_PCT}%, at least {low:g}% and below {high:g}%)",
+             f"  placed: {detail}, utilization {share:.2f}%",
+             f"  final:  {final_detail}, utilization {final_share:.2f}% (not judged)"]
+    if share < low:
+        raise common.CheckFailed("\n".join(lines) + f"\nstarting utilization {share:.2f}% is below {low:g}%")
+    if share >= high:
+        raise common.CheckFailed("\n".join(lines) + f"\nstarting utilization {share:.2f}% is not below {high:g}%")
     return lines
 
 

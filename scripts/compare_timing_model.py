@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's timing model against flat timing of both final netlists with sign-off parasitics, port by port."""
+"""The top's timing model against timing reported on both final netlists with sign-off parasitics, arc by arc."""
 
 import argparse
 import re
@@ -12,7 +12,10 @@ MACROS = ["fakeram7_64x256", "fakeregfile_128x64"]
 GROUPS = ["iss_", "opnd_", "req0_", "req1_", "fill_", "tap_", "scan_"]
 KINDS = {"setup": "setup", "hold": "hold", "rising_edge": "clock-to-output", "falling_edge": "clock-to-output",
          "min_clock_tree_path": "clock tree", "max_clock_tree_path": "clock tree", "combinational": "through"}
-COLUMNS = ["setup", "hold", "clock-to-output", "clock tree", "through"]
+COLUMNS = ["setup", "hold", "clock-to-output", "clock tree"]
+# an arc may be this much more optimistic than flat timing, and a clock tree path this far off it
+OPTIMISM_PS = 0.5
+TREE_TOLERANCE = 0.01
 
 TOKEN = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*([^;\n]*);?|(\w+)\s*\(([^)]*)\)\s*;|(\})|(\S)')
 
@@ -85,7 +88,8 @@ def table_value(table, load, path, what):
 
 
 def model_arcs(path, load):
-    """{port: direction} and {(port, timing type, related pin): worst of rise and fall}."""
+    """{port: direction} and {(port, timing type, related pin, sense, edge): value}. Checks and clock-to-output
+    take the worst of rise and fall, clock tree paths keep each edge."""
     cell = parse_liberty(path)
     pins = cell.find("pin") + [pin for bus in cell.find("bus") for pin in bus.find("pin")]
     ports, arcs = {}, {}
@@ -95,19 +99,23 @@ def model_arcs(path, load):
         total = load + numbers(pin.attributes.get("capacitance", "0"), path, f"capacitance of {pin.name}")[0]
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
-            # clock tree arcs come in both senses, one for each edge of the registers
-            key = (pin.name, kind, timing.attributes.get("related_pin", ""),
-                   timing.attributes.get("timing_sense", "") if "clock_tree" in kind else "")
-            label = name(key)
+            tree = "clock_tree" in kind
+            base = (pin.name, kind, timing.attributes.get("related_pin", ""),
+                    timing.attributes.get("timing_sense", "") if tree else "")
+            label = name(base)
             if kind.split("_")[0] not in ("setup", "hold") and kind not in KINDS:
                 raise common.CheckFailed(f"{path}: {label} is of a kind this comparison does not know")
             tables = [table for table in timing.children
                       if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
             if not tables:
                 raise common.CheckFailed(f"{path}: {label} has no constraint or delay")
-            if key in arcs:
-                raise common.CheckFailed(f"{path}: {label} is given twice")
-            arcs[key] = max(table_value(table, total, path, f"{label} {table.kind}") for table in tables)
+            values = {table.kind: table_value(table, total, path, f"{label} {table.kind}") for table in tables}
+            found = ({base + (kind.split("_")[1],): value for kind, value in values.items()} if tree
+                     else {base + ("",): max(values.values())})
+            for key, value in found.items():
+                if key in arcs:
+                    raise common.CheckFailed(f"{path}: {name(key)} is given twice")
+                arcs[key] = value
     return ports, arcs
 
 
@@ -123,39 +131,94 @@ def group_of(port):
     return next((prefix for prefix in GROUPS if port.startswith(prefix)), "other")
 
 
-def flat_model(corner, handoff, work, reuse, threads):
-    """The same write_timing_model on the flat netlists, in sta with one corner."""
-    out = work / f"flat_{corner}.lib"
+EDGE_WORD = {"rise": "rising", "fall": "falling"}
+LATENCY_SECTION = re.compile(r"^(rise|fall) -> (rise|fall)$")
+LATENCY_LINE = re.compile(r"^\s*([-0-9.]+)\s+([-0-9.]+) latency$")
+
+
+def flat_timing(corner, handoff, work, reuse, threads):
+    """Port timing reported on the flat netlists with both levels' parasitics, in the model's terms."""
     log = work / f"flat_{corner}.log"
     if reuse:
-        return common.require(out, "flat model from an earlier run")
-    libraries = common.kit_libraries(corner=CORNERS[corner])
-    libraries += [common.require(common.LIBRARY / f"{macro}.lib", "macro Liberty") for macro in MACROS]
-    netlists = {level: common.require(handoff / "netlist" / f"{level}.v", "netlist") for level in common.LEVELS}
-    spefs = {level: common.require(handoff / "spef" / f"{level}_{corner}.spef", "parasitics") for level in common.LEVELS}
-    env = {
-        "LIBERTY": " ".join(map(str, libraries)),
-        "TOP_NETLIST": str(netlists["flores_udp"].resolve()),
-        "COPY_NETLIST": str(netlists["udp_copy"].resolve()),
-        "TOP_SPEF": str(spefs["flores_udp"].resolve()),
-        "COPY_SPEF": str(spefs["udp_copy"].resolve()),
-        "COPY_INSTANCE": common.partition_instance(netlists["flores_udp"]).lstrip("\\"),
-        "CORNER": corner,
-        "LIB": str(out.resolve()),
-    }
-    out.unlink(missing_ok=True)
-    script = common.ROOT / "flow" / "lib" / "handoff_flat.tcl"
-    text = common.run(["sta", "-threads", threads, "-no_init", "-no_splash", "-exit", script], log, 3600, env)
+        text = common.require(log, "flat timing from an earlier run").read_text(errors="replace")
+    else:
+        netlists = {level: common.require(handoff / "netlist" / f"{level}.v", "netlist") for level in common.LEVELS}
+        spefs = {level: common.require(handoff / "spef" / f"{level}_{corner}.spef", "parasitics") for level in common.LEVELS}
+        env = {
+            "LEVEL": "flores_udp",
+            "CORNERS": corner,
+            "TOP_NETLIST": str(netlists["flores_udp"].resolve()),
+            "COPY_NETLIST": str(netlists["udp_copy"].resolve()),
+            "TOP_SPEF": str(spefs["flores_udp"].resolve()),
+            "COPY_SPEF": str(spefs["udp_copy"].resolve()),
+        }
+        script = common.ROOT / "scripts" / "flat_port_timing.tcl"
+        text = common.run(["sta", "-threads", threads, "-no_init", "-no_splash", "-exit", script], log, 3600, env)
     errors = re.findall(r"^Error.*$", text, re.M)
     if errors:
         raise common.CheckFailed(f"{corner}: {errors[0]}; see {log}")
-    return common.require(out, "flat model")
+    lines = text.splitlines()
+    if "FLAT end" not in lines:
+        raise common.CheckFailed(f"{corner}: flat timing stopped before its end; see {log}")
+
+    arcs, through, clock, section = {}, None, None, None
+    for line in lines:
+        if clock:
+            if line == f"FLAT latency {clock} end":
+                clock = None
+                continue
+            match = LATENCY_SECTION.match(line.strip())
+            if match:
+                section = match.groups()
+                continue
+            match = LATENCY_LINE.match(line)
+            if match:
+                if not section:
+                    raise common.CheckFailed(f"{corner}: latency of {clock} outside an edge section; see {log}")
+                source, end = section
+                sense = "positive_unate" if source == end else "negative_unate"
+                for kind, value in zip(("min_clock_tree_path", "max_clock_tree_path"), match.groups()):
+                    arcs[(clock, kind, "", sense, end)] = float(value)
+                section = None
+            continue
+        if not line.startswith("FLAT "):
+            continue
+        fields = line.split()[1:]
+        try:
+            if fields[0] in ("setup", "hold") and len(fields) == 5:
+                check, port, related, edge, value = fields
+                arcs[(port, f"{check}_{EDGE_WORD[edge]}", related, "", "")] = float(value)
+            elif fields[0] == "clock_to_output" and len(fields) == 5:
+                _, port, related, edge, value = fields
+                arcs[(port, f"{EDGE_WORD[edge]}_edge", related, "", "")] = float(value)
+            elif fields[0] == "through" and len(fields) == 2:
+                through = int(fields[1])
+            elif fields[0] == "latency" and len(fields) == 3 and fields[2] == "begin":
+                clock = fields[1]
+            elif fields != ["end"]:
+                raise ValueError
+        except ValueError:
+            raise common.CheckFailed(f"{corner}: unreadable line {line!r}; see {log}")
+    if through is None or not any(key[1] == "max_clock_tree_path" for key in arcs):
+        raise common.CheckFailed(f"{corner}: flat timing gave no through count or no clock latency; see {log}")
+    return arcs, through
 
 
 def spread(values):
     if not values:
         return "-"
     return f"{min(values):.1f} .. {max(values):.1f}"
+
+
+def judge(key, model, flat):
+    """The reason an arc fails, or None."""
+    difference = model - flat
+    if column(key[1]) == "clock tree":
+        if abs(difference) > TREE_TOLERANCE * abs(flat):
+            return f"{name(key)}: model {model:.1f} ps, flat {flat:.1f} ps, {difference:+.1f} ps is more than {TREE_TOLERANCE:.0%}"
+    elif difference < -OPTIMISM_PS:
+        return f"{name(key)}: model {model:.1f} ps, flat {flat:.1f} ps, {-difference:.1f} ps optimistic"
+    return None
 
 
 def main():
@@ -166,8 +229,8 @@ def main():
     parser.add_argument("--work", default=str(common.SCRATCH / "timing_model"))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--load", type=float, default=5.0, help="output load in fF, as the SDC's set_load")
-    parser.add_argument("--reuse-flat", action="store_true", help="take the flat models of an earlier run")
-    parser.add_argument("--threads", default="2")
+    parser.add_argument("--reuse-flat", action="store_true", help="take the flat timing of an earlier run")
+    parser.add_argument("--threads", default="4")
     args = parser.parse_args()
 
     def body():
@@ -180,37 +243,38 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
 
         lines = [f"timing model less flat timing in ps, clock-to-output with {args.load:g} fF on the port; "
-                 "a negative figure is a model more optimistic than the flat netlists"]
-        worst_lines = []
+                 "a negative figure is a model more optimistic than the flat netlists",
+                 f"an arc fails {OPTIMISM_PS:g} ps more optimistic than flat timing, a clock tree path "
+                 f"{TREE_TOLERANCE:.0%} off it"]
+        worst_lines, failures, compared = [], [], 0
         for corner in corners:
             model_path = common.require(models / f"flores_udp_{corner}.lib", "timing model")
             model_ports, model = model_arcs(model_path, args.load)
-            flat_path = flat_model(corner, handoff, work, args.reuse_flat, args.threads)
-            flat_ports, flat = model_arcs(flat_path, args.load)
+            flat, through = flat_timing(corner, handoff, work, args.reuse_flat, args.threads)
 
-            missing = []
-            for side, ports, other in (("model", model_ports, flat_ports), ("flat timing", flat_ports, model_ports)):
-                absent = sorted(set(other) - set(ports))
-                if absent:
-                    missing.append(f"the {side} lacks the ports {', '.join(absent[:8])}"
-                                   + (f" and {len(absent) - 8} more" if len(absent) > 8 else ""))
-            for side, arcs, other in (("model", model, flat), ("flat timing", flat, model)):
-                absent = sorted(set(other) - set(arcs))
-                if absent:
-                    missing.append(f"the {side} lacks the arcs {', '.join(name(key) for key in absent[:8])}"
-                                   + (f" and {len(absent) - 8} more" if len(absent) > 8 else ""))
-            if missing:
-                raise common.CheckFailed(f"{corner}: " + "; ".join(missing))
+            model_through = sum(1 for key in model if key[1] == "combinational")
+            if through or model_through:
+                failures.append(f"{corner}: {through} input-to-output paths in flat timing and {model_through} "
+                                "in the model, which this comparison does not time")
+            for key in sorted(set(flat) - set(model)):
+                failures.append(f"{corner}: {name(key)}: the model lacks this arc (flat {flat[key]:.1f} ps)")
+            for key in sorted(set(model) - set(flat)):
+                if column(key[1]) != "through":
+                    failures.append(f"{corner}: {name(key)}: flat timing has no such arc (model {model[key]:.1f} ps)")
+            common_keys = sorted(set(model) & set(flat))
+            compared += len(common_keys)
+            for key in common_keys:
+                reason = judge(key, model[key], flat[key])
+                if reason:
+                    failures.append(f"{corner}: {reason}")
 
             table = {}
-            for key, value in model.items():
-                port, kind = key[:2]
-                entry = table.setdefault(group_of(port), {"ports": set(), "arcs": 0, **{name: [] for name in COLUMNS}})
-                entry["ports"].add(port)
-                entry["arcs"] += 1
-                entry[column(kind)].append(value - flat[key])
             for port in model_ports:
                 table.setdefault(group_of(port), {"ports": set(), "arcs": 0, **{name: [] for name in COLUMNS}})["ports"].add(port)
+            for key in common_keys:
+                entry = table.setdefault(group_of(key[0]), {"ports": set(), "arcs": 0, **{name: [] for name in COLUMNS}})
+                entry["arcs"] += 1
+                entry[column(key[1])].append(model[key] - flat[key])
 
             lines.append("")
             lines.append(f"{corner} ({CORNERS[corner]})")
@@ -221,20 +285,24 @@ def main():
                     lines.append(f"  {group:<8} {len(entry['ports']):>5} {entry['arcs']:>5}"
                                  + "".join(f" {spread(entry[name]):>17}" for name in COLUMNS))
             every = {name: [value for entry in table.values() for value in entry[name]] for name in COLUMNS}
-            lines.append(f"  {'all':<8} {len(model_ports):>5} {len(model):>5}"
+            lines.append(f"  {'all':<8} {len(model_ports):>5} {len(common_keys):>5}"
                          + "".join(f" {spread(every[name]):>17}" for name in COLUMNS))
-            bare = sorted(port for port in model_ports if not any(key[0] == port for key in model))
+            bare = sorted(port for port in model_ports if not any(key[0] == port for key in list(model) + list(flat)))
             if bare:
                 lines.append(f"  without arcs on both sides: {', '.join(bare)}")
 
             for figure in COLUMNS:
-                keys = [key for key in model if column(key[1]) == figure]
+                keys = [key for key in common_keys if column(key[1]) == figure]
                 if keys:
-                    key = max(keys, key=lambda key: abs(model[key] - flat[key]))
+                    key = min(keys, key=lambda key: model[key] - flat[key])
                     worst_lines.append(f"  {corner:<8} {figure:<16} {model[key] - flat[key]:>7.1f}  {name(key)} "
                                        f"(model {model[key]:.1f}, flat {flat[key]:.1f})")
 
-        return lines + ["", "largest difference of each figure", f"  {'corner':<8} {'figure':<16} {'ps':>7}  arc"] + worst_lines
+        lines += ["", "most optimistic arc of each figure", f"  {'corner':<8} {'figure':<16} {'ps':>7}  arc"] + worst_lines
+        if failures:
+            raise common.CheckFailed(f"{len(failures)} of {compared} compared arcs fail or are missing on one side\n"
+                                     + "\n".join(lines + [""] + [f"fail {failure}" for failure in failures]))
+        return lines + ["", f"{compared} arcs compared"]
 
     common.report("timing_model", body)
 

@@ -179,7 +179,7 @@ def main():
              f"{figure(reports['flores_udp'], 'power_mw'):.1f} mW (estimates).", ""]
 
     text += ["Timing model", "------------", "",
-             "The top's hand-off timing model against flat timing of both final netlists at the same ports",
+             "The top's hand-off timing model against timing reported on both final netlists, arc by arc",
              "(``make check-timing-model``), as the spread of model less flat over each group's arcs.", "",
              ".. code-block:: text", ""]
     text += [("   " + line).rstrip() for line in log_lines(Path(args.timing_model), "timing model less flat timing")]

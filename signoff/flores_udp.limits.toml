@@ -78,8 +78,7 @@ ir_drop_pct = 2.1
 [routing]
 top_layer = "M7"
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
+# no power is added to the register files: their kit model already draws about 4.7 mW each on the workload, above the 2.0 mW that the drop is to be taken at
 
 [[goal]]
 figure = "bench_copy_gbps"
