@@ -249,8 +249,6 @@ check-upf-cases: build/flores_udp/synth.v $(VIEWS_flores_udp)
 SIGNOFF_JOBS ?= 8
 # the figures of a whole run are recorded in runs/signoff.csv; SIGNOFF_RECORD= leaves the record as it is
 SIGNOFF_RECORD ?= --record
-# a release run gives SIGNOFF_RELEASE=--release, which holds both levels to the release bars
-SIGNOFF_RELEASE ?=
 # make is called through a variable, so make -n prints the steps and runs none of them
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff:
@@ -264,14 +262,14 @@ signoff:
 	step final_udp_copy $(SIGNOFF_MAKE) build/udp_copy/final.gds; \
 	step views_udp_copy $(SIGNOFF_MAKE) views-udp_copy; \
 	{ \
-	  step signoff_udp_copy $(SIGNOFF) run signoff/udp_copy.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	  step signoff_udp_copy $(SIGNOFF) run signoff/udp_copy.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	    --out build/signoff/udp_copy; \
 	  step reset_udp_copy python3 scripts/check_reset.py udp_copy; \
 	  step scan_udp_copy python3 scripts/check_scan.py udp_copy; \
 	} & partition=$$!; \
 	step final_flores_udp $(SIGNOFF_MAKE) build/flores_udp/final.gds; \
 	wait $$partition; \
-	step signoff_flores_udp $(SIGNOFF) run signoff/flores_udp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	step signoff_flores_udp $(SIGNOFF) run signoff/flores_udp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	  --out build/signoff/flores_udp; \
 	step upf $(SIGNOFF_MAKE) check-upf; \
 	step upf_cases $(SIGNOFF_MAKE) check-upf-cases; \
@@ -292,7 +290,15 @@ signoff:
 	@echo "steps:"; sed 's/^/  /' build/signoff_steps/status.txt
 	! grep -q '^FAIL' build/signoff_steps/status.txt
 
-.PHONY: signoff check-upf check-upf-cases check-isolation-cases
+# The release bars on the databases that make signoff built and recorded. A release run compares its figures
+# with runs/signoff.csv and cannot write it, so it follows the recorded run.
+release:
+	$(SIGNOFF) run signoff/udp_copy.toml -j $(SIGNOFF_JOBS) --release --out build/release/udp_copy \
+	  | tee build/release_udp_copy.log
+	$(SIGNOFF) run signoff/flores_udp.toml -j $(SIGNOFF_JOBS) --release --out build/release/flores_udp \
+	  | tee build/release_flores_udp.log
+
+.PHONY: signoff release check-upf check-upf-cases check-isolation-cases
 
 # The isolation check must fail with a clamp held open and with an always-on flop fed ahead of its clamp.
 check-isolation-cases:

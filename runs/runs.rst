@@ -1082,3 +1082,13 @@ column.
      - 0
      - 3,597
      - Sign-off from a clean checkout
+   * - 107
+     - ``flores_udp``
+     - ``--only power,ir`` on run 104's database with the power table gone from the locked limits: VDD 1.82%, VSS 1.71%, VDD_TC 0.29% against 2.1%; hand-off views rebuilt from runs 103 to 106 with the flat timing model, every compared arc within 0.001 ps of flat timing
+     -
+     -
+     -
+     -
+     -
+     - 3,597
+     - Drop on the corrected power table and the flat timing model
