@@ -203,7 +203,7 @@ the late path, and the early one is not compared.
 reported on the flat netlists (setup and hold from every input, clock to every
 output, and the clock arrival at the registers) and fails on an arc more than
 0.5 ps more optimistic than flat timing or a clock-tree path more than 1% off.
-For the databases of runs 103 and 104 (check run 107) all 3,462 compared arcs
+For release 1.1 (runs 108 to 111) all 3,462 compared arcs
 agree within 0.001 ps at every corner. The model of release 1.0, written from
 the top's netlist with the partition's Liberty views, fails the same check on
 560 arcs: its longest clock-tree path was 387 ps short at SS, and the hold of

@@ -579,8 +579,8 @@ of its model's clock power, which is pessimistic as well.
      - 1.71
      - 1.80
 
-The partition's figures are from run 105 and the top's from run 107, both on
-the databases of runs 103 and 104. The top's worst VDD point is at bank 2's
+The figures are from the sign-off runs of release 1.1, run 110 for
+``udp_copy`` and run 111 for the top. The top's worst VDD point is at bank 2's
 copy B and its worst VSS point at a hold cell at the south-west corner.
 
 The power and drop are measured on the testbench's workload run

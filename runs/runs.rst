@@ -1092,3 +1092,43 @@ column.
      -
      - 3,597
      - Drop on the corrected power table and the flat timing model
+   * - 108
+     - ``udp_copy``
+     - ``make signoff`` of commit ae6eef8 from a clean checkout, to GDS and views; every stage report as run 103 but the router's runtimes
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     - 0
+     - 0
+     - 7,331
+     - Release 1.1
+   * - 109
+     - ``flores_udp``
+     - the same ``make signoff``, to GDS on run 108's views; every stage report as run 104 but the router's runtimes
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     - 0
+     - 0
+     - 3,597
+     - Release 1.1
+   * - 110
+     - ``udp_copy``
+     - sign-off of run 108 with a record: SIGNOFF PASS, 27 checks
+     - +3.5
+     - 0.00
+     - +9.5 FF
+     -
+     - 0
+     - 7,331
+     - Release 1.1
+   * - 111
+     - ``flores_udp``
+     - sign-off of run 109 with a record, after run 110: SIGNOFF PASS, 29 checks; 61.8 mW, drop VDD 1.82%, VSS 1.71%, VDD_TC 0.29%; every own check passes
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     -
+     - 0
+     - 3,597
+     - Release 1.1

@@ -9,7 +9,7 @@ flores_udp,exceptions,32
 flores_udp,hold_slack_ns,0.003158
 flores_udp,max_delays_ns,1.176
 flores_udp,period_ns,1.176
-flores_udp,power_mw,77.8494
+flores_udp,power_mw,61.8494
 flores_udp,setup_slack_ns,0.007733
 flores_udp,synth_cells,24180
 flores_udp,timed_endpoints,41821

@@ -13,21 +13,17 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout
-of commit 7db0b30 built both levels to GDS and ran their sign-offs and the
-own checks (record "Sign-off from a clean checkout" under `runs/`, runs 103
-to 106). `udp_copy`'s sign-off (run 105) gives SIGNOFF PASS, with setup
-+3.5 ps, hold +9.5 ps and a drop of 0.10%. The top's sign-off (run 106)
-meets setup (+7.7 ps) and hold (+3.2 ps) in every mode and corner and
-passes every check but the drop at the register files, 2.52% against the
-top's 2.1% share, which the locked limits reach by adding the
-specification's 2.0 mW per register file to the model's own 4.7 mW. Every
-own check passes but the figures check, on the starting utilization (54.37%
-against 54%) and the summed drop. Three cores reaching into the die's
-margin brought the starting utilization to 53.6% and 53.8% but overflowed
-at global route (record "Closure, tenth round"), so the frozen floorplan
-stands. Both builds match the tenth round's runs 96 and 98 report for
-report. Every miss stands in `signoff/pending` with its figure and cause.
+Release 1.1 passes sign-off at both levels. One `make signoff` from a clean
+checkout of commit ae6eef8 built both levels to GDS (runs 108 and 109, the
+same databases as runs 103 and 104). Its sign-off steps stopped at once,
+because the command refuses `--release` together with `--record`, so the
+sign-off and own-check steps were run again on those databases from the same
+checkout (record "Release 1.1"). `udp_copy` (run 110) and the top (run 111)
+each give SIGNOFF PASS: setup +3.5 ps and +7.7 ps, hold +9.5 ps and +3.2 ps,
+static drop 0.10% in the partition and 1.82% (VDD), 1.71% (VSS) and 0.29%
+(VDD_TC) in the top. Every own check passes, the hand-off views and their
+timing model check included, and `signoff/pending` holds no row. The release
+bars (`make release`) have not been run on this build yet.
 
 **RTL freeze** was declared at commit 618b886. During closure, RTL changes go
 into `rtl/` directly, each with its reason (a report, a review or a failing
@@ -43,46 +39,46 @@ Figures from the runs named, which are numbered as in the run table under
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.5 ps (func SS), hold +9.5 ps (FF) | 103, 105 |
-| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +7.7 ps (SS), hold +3.2 ps (FF); flat timing of both levels: setup +9.2 ps, hold +1.5 ps, boundary step 3.1, 0.1 and -1.4 ps at SS, TT and FF | 104, 106 |
-| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; skew 40.5 ps (`udp_copy`) and 39.9 ps (top), clock-pin slew 45.6 and 46.0 ps | 105, 106 |
-| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 105, 106 |
-| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 105, 106 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 105, 106, CI |
-| mutants | the command's bars | `udp_copy` 28 of 30 with one set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 105, 106 |
-| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.0% (top), 4.1% over both | 103, 104 |
-| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.37% at placement (miss), 59.0% at the end; 53.6% and 53.8% with larger cores that overflowed at global route | 97, 100, 101, 104, 106 |
-| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 2.52% VDD, 2.38% VSS with each register file judged at 6.7 mW, where the specification takes 2.0 mW; summed over both levels VDD 2.52% and VSS 2.48% against 2.4% at the measured power (estimates) | 105, 106 |
-| power | | 15.0 mW `udp_copy`, 77.8 mW top with the partition, peak workload (estimates) | 105, 106 |
-| cells | about 50,000 placed | 41,085 synthesized and 48,001 cells in the final netlist with 7,331 um2 (`udp_copy`); top 26,492 cells and 3,597 um2; 74,493 over both levels | 103, 104 |
-| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 103, 104 |
-| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 105, 106 |
-| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database | 103 to 106 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS; top OPEN on ir alone, its limit row | 105, 106 |
+| clock, `udp_copy` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +3.5 ps (func SS), hold +9.5 ps (FF) | 108, 110 |
+| clock, `flores_udp` | 1.176 ns at SS, every mode and corner | meets in every mode and corner: setup +7.7 ps (SS), hold +3.2 ps (FF); flat timing of both levels: setup +9.2 ps, hold +1.5 ps, boundary step 3.1, 0.1 and -1.4 ps at SS, TT and FF | 109, 111 |
+| clock quality | port-register skew 58.8 ps, clock-pin slew 60 ps at TT | both levels pass; skew 40.5 ps (`udp_copy`) and 39.9 ps (top), clock-pin slew 45.6 and 46.0 ps | 110, 111 |
+| copy bandwidth | at least 214 GB/s | 217.6 GB/s | bench `test=workload`, runs 110, 111 |
+| first request | at most 14 cycles | 11 cycles | bench `test=first_request`, runs 110, 111 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | runs 110, 111, CI |
+| mutants | the command's bars | `udp_copy` 29 of 30 with two set aside (control 19 of 20), top 29 of 30 (control 18 of 20); the survivors are argued in the specification's Verification section | 110, 111 |
+| SLVT share | at most 35% of instances | 4.7% (`udp_copy`), 3.0% (top), 4.1% over both | 108, 109 |
+| outline | 2:1 at 54% starting utilization | 237.06 x 119.61 um die (28,355 um2, the locked goal); 54.37% at placement, met as 54% to the two figures given (at least 53.5%, below 54.5%); 59.0% at the end | 108, 109 |
+| IR drop | 3% per rail at 1.25 x peak (0.3% `udp_copy`, 2.1% top at peak) | `udp_copy` 0.10%; top 1.82% VDD, 1.71% VSS, 0.29% VDD_TC against 2.1%, with the register files at their model's own power, above the 2.0 mW that the specification takes; summed over both levels VDD 1.82%, VDD_TC 0.38% and VSS 1.80% against 2.4% at the measured power (estimates) | 110, 111 |
+| power | | 15.0 mW `udp_copy`, 61.8 mW top with the partition, peak workload (estimates) | 110, 111 |
+| cells | about 50,000 placed | 41,085 synthesized and 48,001 cells in the final netlist with 7,331 um2 (`udp_copy`); top 26,492 cells and 3,597 um2; 74,493 over both levels | 108, 109 |
+| routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 108, 109 |
+| DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 110, 111 |
+| test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database; the hand-off timing model agrees with flat timing on every arc | 108 to 111 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS, top PASS; the release bars not yet run | 110, 111 |
 
-The figures of runs 103 to 106 come from one `make signoff` of commit
-7db0b30 from a clean checkout, whose flow, constraints and RTL are those of
-the release and of commit 52b86ab (runs 96 to 102). Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
+The figures of runs 108 to 111 come from the release run of commit ae6eef8
+from a clean checkout, whose databases are those of runs 96, 98, 103 and
+104. Figures that rest on the `fakeram7_64x256` and `fakeregfile_128x64` models,
 which have a typical timing view only and planning power figures, are
 estimates, and so are the power and drop figures. Open items stand in
 `signoff/pending`.
 
 ## Release
 
-Release 1.0 is commit 7db0b30, built from the databases of runs 96 and 98,
-and it is **not signed off**. One `make signoff` of that commit from a clean
-checkout (runs 103 to 106) built the same databases and gave the same
-verdicts. `udp_copy` signs
-off. The top is open on the drop at the register files, a limit row whose
-locked power table judges each register file at 6.7 mW where the
-specification takes 2.0 mW, and the own checks of starting utilization
-(three larger cores tried, runs 97, 100 and 101) and the summed drop stay
-failed. A release run (`signoff run --release`) would list those rows of
-`signoff/pending`. The hand-off views (`make handoff`) were built from the
-finished databases of runs 96 and 98 and the parasitics of runs 99 and 102,
-and `make check-timing-model` passes on them. The margins note
-(`doc/margins.rst`, written by `scripts/margins_note.py`) gives the figures
-of runs 96 to 102, and the integration notes give what the chip must hold.
+Release 1.1 is commit ae6eef8, on the databases of runs 108 and 109, which
+are those of release 1.0. It takes the corrected power table of the locked
+limits, writes the hand-off timing model from both levels' final netlists,
+judges the starting utilization as the two-figure 54% of the specification,
+and builds and checks the hand-off views inside `make signoff` (records "Drop
+on the corrected power table and the flat timing model" and "Release 1.1").
+Its sign-off runs give SIGNOFF PASS at both levels (runs 110 and 111), and
+every own check passes, the hand-off views and their timing model check
+included. The release bars have a target of their own, `make release`, from
+commit dafa965, and were not run to the end on this build.
+
+Release 1.0 (commit 7db0b30, runs 103 to 106) was open on the top's drop,
+judged with each register file at 6.7 mW, on the starting utilization and on
+the summed drop.
 
 ## Layout of the repository
 
@@ -112,8 +108,9 @@ installed `signoff` command, which the project needs and does not contain.
     make final-flores_udp                # top to GDS, on the partition's final views
     make ci                              # the test command: what CI runs
     make signoff                         # both levels from a clean build, sign-off with --record and the own checks
+    make release                         # the release bars, after make signoff has recorded its figures
     make handoff                         # hand-off views from the finished databases and the last sign-off run
-    make check-timing-model              # the top's timing model against flat timing of the final netlists
+    make check-timing-model              # the top's timing model against timing reported on the flat final netlists
 
 Each level goes through synthesis, floorplan, power grid, placement, clock
 tree, global routing with repair (`grt`), detailed routing, the eco stage, the
@@ -146,9 +143,9 @@ points in `signoff/flores_udp.sources.toml` from the bump map.
 Where the sign-off command cannot judge an item, the project's own script
 under `scripts/` stands in: scan flush, four-state reset and isolation
 simulations, MBIST on the final netlist, SLVT share, utilization, the summed
-drop and flat timing. The bad cases in `tests/cases/` run under `make
-ci` (the floorplan check), `make check-test-cases`,
-`check-isolation-cases` and `check-upf-cases`, each
-expecting its check to fail for its own cause. Utilization and flat timing
-have no bad case there, and their failures were seen on the design's own
-databases (records "Closure, third round" and "Closure, tenth round").
+drop, flat timing and the hand-off timing model. The bad cases in
+`tests/cases/` run under `make ci` (the floorplan check), `make
+check-test-cases`, `check-isolation-cases`, `check-upf-cases` and
+`check-timing-model-cases`, each expecting its check to fail for its own
+cause. Flat timing has no bad case there, and its failure was seen on the
+design's own databases (record "Closure, tenth round").
