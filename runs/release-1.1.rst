@@ -110,7 +110,17 @@ survivors (29 of 30, control 19 of 20); the top's survivors are 5, 98 and 109
 as before. The hand-off model agrees with flat timing within 0.001 ps on
 every one of 3,462 arcs, and ``runs/signoff.csv`` holds run 111's figures.
 
-Not run: the release bars (``make release``), which need about an hour on
-this build and were left for the next session's first run. The first top
-sign-off of this run (FAIL on ``levels``) is kept out of the run table, since
-its figures are those of run 111 but the power and the drop.
+Release bars
+------------
+
+The release runs (the commands of ``make release``, with ``--out
+build/release/LEVEL``) were then made on the same databases, both levels side
+by side, after run 111 had written its figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS udp_copy: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS flores_udp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first top sign-off of this run (FAIL on ``levels``) is kept out of the run
+table, since its figures are those of run 111 but the power and the drop.
