@@ -267,3 +267,52 @@ by a reviewer who had no part in them.
        scheduler and the fill clamp keep functional accesses out of the
        handover cycle.
      - ``mbist`` runs of the bench, the MBIST check on the final netlists
+   * - E1
+     - Release 1.2 (descriptor bit 441), reviewed from the requirements and
+       the changed specification and interface manual alone. The
+       specification said that release 1.2 is built from the patched copy,
+       gave no start database and nothing that the ECO must keep, while the
+       top keeps release 1.1's database, whose tree is balanced to the
+       partition's clock insertion delay. A rebuilt partition would pass.
+     - serious (specification)
+     - The Release 1.2 section names release 1.1's routed ``udp_copy``
+       database as the start and what may change. The ECO's sign-off
+       configuration holds a frozen table on that database (ports, pins,
+       pin order, outline, placement, clock tree), with the new cells
+       excepted.
+     - ``frozen`` in the sign-off of ``udp_copy_eco``
+   * - E2
+     - A descriptor written for release 1.1 with bit 441 at 1, which release
+       1.1 ignored (the copy vectors hold two such descriptors), gives
+       unswizzled addresses on release 1.2 without any error.
+     - moderate (interface)
+     - The interface manual says that software written for release 1.1 must
+       clear bit 441, and that bits 511:442 are written as 0. The design is
+       as specified.
+     - ``copy_model`` and ``bounds`` runs of the patched bench, whose
+       vectors carry descriptors with the bit at 0 and at 1
+   * - E3
+     - The views that change with the partition (GDS, netlist, Liberty,
+       parasitics, timing model, chain file) were not listed, and the scan
+       check read release 1.1's chain file by default, so it failed on the
+       ECO netlist with 7,426 flops against 7,414 in the chains.
+     - minor (specification)
+     - The Release 1.2 section lists the views written again and those that
+       stay. The ECO writes its own chain file, which the checks on the ECO
+       netlists are given.
+     - scan checks of both levels in ``make signoff`` on the ECO netlists
+   * - E4
+     - The descriptor register was said to load every field on the lookup's
+       edge. It loads in the cycle after the macro read, and only the
+       defined fields.
+     - minor (specification)
+     - Reworded in the Descriptor table section.
+     - none needed
+   * - E5
+     - The interface manual stated the rule for a fill that meets a box in
+       flight three times over for ``swizzle_off`` alone, which suggested
+       that other fields behave differently.
+     - minor (interface)
+     - One sentence now says that ``swizzle_off`` follows the descriptor
+       read rule like every field.
+     - ``refill`` and ``fill_race`` runs of the patched bench

@@ -406,8 +406,16 @@ Descriptor layout
      - box1 - 1 to box4 - 1 (1 to 256 each)
    * - 440:439
      - element size e = 2^k bytes, k = 0 to 3
-   * - 511:441
-     - ignored
+   * - 441
+     - ``swizzle_off``: 1 sends the shared-memory address unswizzled
+   * - 511:442
+     - ignored, written as 0
+
+Bit 441 is defined from release 1.2. Release 1.1 ignores it and swizzles
+every box, so a descriptor with bit 441 at 0 gives the same requests in both
+releases. Software written for release 1.1 that leaves bit 441 at 1 gets
+unswizzled addresses from release 1.2, so it must clear the bit. The bit
+arrives as ``fill_data[185]`` of the beat with ``fill_half`` at 1.
 
 Requests of a box
 ~~~~~~~~~~~~~~~~~
@@ -418,8 +426,10 @@ r, so i1 steps fastest. Each row is one request of up to 128 bytes:
 
 * global address G = base + c0 e + sum over d = 1..4 of (c_d + i_d) x 16
   stride_d, modulo 2^64, of which bits 56:0 are sent;
-* shared-memory address T = S + 128 r, modulo 2^18, sent swizzled: bits 6:4 of T are
-  replaced by T[6:4] xor T[9:7], and bits 17:4 are sent;
+* shared-memory address T = S + 128 r, modulo 2^18, of which bits 17:4 are
+  sent. With ``swizzle_off`` at 0 bits 6:4 of T are first replaced by
+  T[6:4] xor T[9:7] (the swizzle), and with ``swizzle_off`` at 1 they are
+  sent as they are;
 * the row is out of bounds if, for any d = 1..4, c_d + i_d < 0 or
   c_d + i_d >= dim_d (signed, exact arithmetic);
 * in dimension 0, element j of the row (0 <= j < box0) is in bounds if
@@ -448,7 +458,7 @@ Request layout
      - G[56:0]
    * - 70:57
      - ``smem``
-     - swizzled T[17:4]
+     - T[17:4], swizzled when ``swizzle_off`` is 0
    * - 77:71
      - ``first``
      - first in-bounds byte of the window
@@ -554,6 +564,10 @@ in or after the cycle in which the second beat of a refill was taken uses the
 new descriptor, a copy issued from the first beat's cycle up to the cycle before
 the second beat is rejected, and a copy issued before the first beat uses the
 old descriptor whole.
+
+``swizzle_off`` follows this rule like every other field, and holds for every
+request of its box, pending slots included. After a ``tc_reset`` it is taken
+from the high half filled again.
 
 With no lookups, the fill port takes a beat in every cycle. Its rate is
 specified only when no ``COPY`` was issued in the previous eight cycles. ``fill_ready`` is

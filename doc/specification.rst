@@ -230,7 +230,8 @@ First-request path
    * - 7
      - dispatch: the command is loaded into a walker
    * - 8
-     - first request formed and swizzled into the walker output register
+     - first request formed into the walker output register, its ``smem``
+       swizzled unless ``swizzle_off`` is set
    * - 9
      - clamp, walker queue in the arbiter
    * - 10
@@ -251,6 +252,12 @@ half-written bits are flops, updated when the beat is taken, and a lookup
 takes a matching half from the fill buffer, the newest entry first, in place
 of the macro's word.
 
+The descriptor register takes every defined field of the merged word in the
+cycle after the macro read, behind the descriptor clock gate, and ``swizzle_off`` (bit 441) is one
+flop of it beside the element size. From there the fields travel with the
+command. A later beat changes the macros and the fill buffer but no copy that
+has already been looked up.
+
 Start-address unit
 ~~~~~~~~~~~~~~~~~~
 
@@ -260,6 +267,12 @@ signed-by-unsigned multipliers, split over two stages, a carry-save sum and a
 dimension d = 1..4, the in-bounds range [lo_d, hi_d) of box indices, clipped to
 [0, box_d), and for dimension 0 the byte range ``first`` and ``last``. It
 accepts one command per cycle.
+
+Fields that the walkers take unchanged, the shared-memory address and
+``swizzle_off`` among them, pass through the three stages beside the sum, in
+registers behind each stage's clock gate (``stage1_swizzle_off``,
+``stage2_swizzle_off`` and ``box_swizzle_off``). They reach dispatch in the
+same cycle as the box's start address.
 
 Walkers
 ~~~~~~~
@@ -272,6 +285,15 @@ wrapped and copies it into the dimensions below, so each step is one 64-bit
 add. A walker forms a request in one cycle, and takes the next step in the
 cycle after, so it issues at most every other cycle. The pending box starts in
 the cycle after the active box's last request is taken, without a bubble.
+
+The pending slot keeps its own ``swizzle_off`` behind the pending clock gate,
+with the other pending fields. The active box's bit is one of the fixed
+fields behind the fixed-field clock gate, which opens only on activation and
+loads the bit from the start-address unit for a new box and from the pending
+slot for a promoted one. Because it is constant over the box, it is not kept
+with the shared-memory row address, whose gate also opens on every step. The bit
+masks T[9:7] ahead of the swizzle xor, which adds one gate on request bits
+59:57 before the walker output register.
 
 Arbiter and ports
 ~~~~~~~~~~~~~~~~~
@@ -814,3 +836,75 @@ that the interface manual defines. These survivors are of the second kind.
 
 Mutant numbers are those of the sign-off runs named in the run table, and the
 command may number the walker-queue mutants 98 and 109 in another run.
+
+Release 1.2
+-----------
+
+Release 1.2 defines descriptor bit 441 as ``swizzle_off`` (interface manual,
+Descriptor layout) and is made as an ECO on release 1.1. The sources and the
+databases of both levels of release 1.1 stay frozen. The change is kept as
+patches to the RTL, the reference model, the testbench and its vectors under
+``eco/swizzle_off``, which are applied to a copy of the sources. The ECO
+starts from release 1.1's routed ``udp_copy`` database and changes only the
+cells of the changed cones, the nets that touch them, and fill.
+
+The bit travels beside fields that already make the same trip, and no stage,
+port or clock gate is added. The first-request path, the request rate, the
+credits and the reset and power behaviour are those of release 1.1. The
+change adds twelve registers to ``udp_copy``, each a D flop without reset,
+clocked through the existing gate of its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - register in ``udp_copy``
+     - clock gate
+     - loaded from
+   * - ``u_desc_table.swizzle_off``
+     - ``u_descriptor_gate``
+     - bit 441 of the merged descriptor word
+   * - ``u_start_address.stage1_swizzle_off``
+     - ``u_stage1_gate``
+     - ``u_desc_table.swizzle_off``
+   * - ``u_start_address.stage2_swizzle_off``
+     - ``u_stage2_gate``
+     - ``stage1_swizzle_off``
+   * - ``u_start_address.box_swizzle_off``
+     - ``u_stage3_gate``
+     - ``stage2_swizzle_off``
+   * - ``g_walker[w].u_walker.pending_swizzle_off``
+     - ``u_pending_gate``
+     - ``box_swizzle_off``
+   * - ``g_walker[w].u_walker.swizzle_off``
+     - ``u_fixed_gate``
+     - ``box_swizzle_off`` for a new box, ``pending_swizzle_off`` for a
+       promoted one
+
+The walker rows stand for w = 0 to 3. Apart from these registers, the only
+changed cones are those of the twelve walker output bits
+``walk_data[112w+57+k]`` (k = 0 to 2, w = 0 to 3), which carry ``smem``
+T[6:4]. Every other output of ``udp_copy`` keeps its logic.
+
+The cones are taken from a synthesis of the patched RTL by the flow's own
+script. Registers whose next-state function differs are found by comparing
+generic gate netlists of both RTL versions, and each one's fan-in cone in the
+patched synthesis is copied into the database down to registers, macro pins
+and ports, without the synthesis buffers. The new registers keep their RTL
+names. The gates of the old cones that lose their loads are removed. The new
+cells are placed at the mean of their placed neighbours and legalized with
+every other cell locked, the nets that touch them are routed again with every
+other wire kept, and fill is placed again.
+
+The twelve flops are mux-D scan flops like the rest of the partition. Each one
+hangs on the clock leaf net of the nearest register behind its own clock gate,
+and follows the nearest chain cell of a chain with fewer than 400 cells, in
+chains 10 to 29, which hold only ``udp_copy`` flops on VDD_TC. The ECO writes
+its own chain file.
+
+``udp_copy`` keeps every pin and its outline, so the top's netlist and
+database are those of release 1.1. The views of the partition are written
+again from the ECO's database: GDS, netlist, Liberty at each corner and the
+sign-off parasitics, and with them the top's GDS, the hand-off timing model
+and the partition's chain file. The LEF, the UPF, the constraints and the
+top's netlist do not change.

@@ -78,6 +78,8 @@ def main():
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--no-spef", action="store_true", help="ideal wires, for a look before layout")
+    parser.add_argument("--signoff", action="append", metavar="LEVEL=DIR",
+                        help="sign-off folder whose parasitics are read; default: build/signoff/LEVEL")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -91,8 +93,14 @@ def main():
         }
         spefs = None
         if not args.no_spef:
-            spefs = {level: {corner: common.require(common.ROOT / "build" / "signoff" / level / "parasitics" / f"{corner}.spef",
-                                                    "parasitics") for corner in corners} for level in common.LEVELS}
+            folders = {level: common.ROOT / "build" / "signoff" / level for level in common.LEVELS}
+            for entry in args.signoff or []:
+                level, _, folder = entry.partition("=")
+                if level not in folders:
+                    raise common.CheckFailed(f"--signoff {entry}: no level {level}")
+                folders[level] = common.ROOT / folder
+            spefs = {level: {corner: common.require(folders[level] / "parasitics" / f"{corner}.spef", "parasitics")
+                             for corner in corners} for level in common.LEVELS}
         libraries = {corner: liberty(corner) for corner in corners}
         pairs = [(mode, corner) for mode in modes for corner in corners]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
