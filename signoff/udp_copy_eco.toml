@@ -12,7 +12,7 @@ gds = "build/eco/build/udp_copy/final.gds"
 [frozen]
 start = "build/udp_copy/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_swizzle_off_*", "*swizzle_off$_DFF_P_"]
+except = ["eco_swizzle_off_*", "*swizzle_off$_DFF_P_", "_64620_", "_64621_", "_64622_", "_64623_", "_64624_", "_64625_", "_67014_", "_67015_", "_67016_", "_67017_", "_67018_", "_67019_", "_68198_", "_68199_", "_68200_", "_68201_", "_68202_", "_68203_", "_69795_", "_69796_", "_69797_", "_69798_", "_69799_", "_69800_"]
 reason = "the cones of descriptor bit 441 are new: twelve registers and the gates that feed them and the changed walker output bits, with the old gates of those bits removed, and the new registers hang on the leaf nets of their clock gates"
 
 # The cones of the patched synthesis hold 12 registers and 92 gates once its buffers are left out.
