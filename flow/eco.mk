@@ -100,3 +100,9 @@ ECO_HANDOFF := HANDOFF_DIR=build/handoff_eco HANDOFF_LOGS=build/handoff_eco_logs
   HANDOFF_GDS_flores_udp=$(ECO_TOP)/final.gds HANDOFF_NETLIST_udp_copy=$(ECO_BUILD)/final.v \
   HANDOFF_PARASITICS_flores_udp=build/signoff/flores_udp_eco/parasitics \
   HANDOFF_PARASITICS_udp_copy=build/signoff/udp_copy_eco/parasitics HANDOFF_COPY_VIEWS=$(ECO_BUILD)/views
+
+# the ECO's partition with its added cells marked, kept in doc/ as a generated picture
+eco-picture: $(ECO_BUILD)/final.gds
+	$(KLAYOUT) -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd summary=$(ECO_BUILD)/reports/eco_summary.rpt -rd image=doc/udp_copy_eco.png -r flow/eco/eco_picture.py
+.PHONY: eco-picture

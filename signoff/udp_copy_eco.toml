@@ -12,13 +12,15 @@ gds = "build/eco/build/udp_copy/final.gds"
 [frozen]
 start = "build/udp_copy/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_swizzle_off_*", "*swizzle_off$_DFF_P_", "_64620_", "_64621_", "_64622_", "_64623_", "_64624_", "_64625_", "_67014_", "_67015_", "_67016_", "_67017_", "_67018_", "_67019_", "_68198_", "_68199_", "_68200_", "_68201_", "_68202_", "_68203_", "_69795_", "_69796_", "_69797_", "_69798_", "_69799_", "_69800_"]
-reason = "the cones of descriptor bit 441 are new: twelve registers and the gates that feed them and the changed walker output bits, with the old gates of those bits removed, and the new registers hang on the leaf nets of their clock gates"
+except = ["*swizzle_off$_DFF_P_", "_64620_", "_64621_", "_64622_", "_64623_", "_64624_", "_64625_", "_67014_", "_67015_", "_67016_", "_67017_", "_67018_", "_67019_", "_68198_", "_68199_", "_68200_", "_68201_", "_68202_", "_68203_", "_69795_", "_69796_", "_69797_", "_69798_", "_69799_", "_69800_"]
+reason = "the cones of descriptor bit 441 replace the old xor gates of the twelve changed walker output bits, which are removed (24 cells), and the twelve new registers hang on the leaf nets of their clock gates"
 
-# The cones of the patched synthesis hold 12 registers and 92 gates once its buffers are left out.
+# The cones of the patched synthesis hold 12 registers and 92 gates once its buffers are left out. The layout adds
+# a buffer for the new loads of each of the 5 input ports in the cones, and up to three delay cells on each of
+# the 24 new scan links, which the first ECO run found short of hold.
 [[goal]]
 figure = "cells_added"
-max = 104
+max = 181
 
 # Their nets: 92 gate outputs, 12 register outputs, 52 existing nets that gain a load, and for each new register
 # its clock leaf, scan enable and scan input net (36), with up to 28 inputs of the removed gates.

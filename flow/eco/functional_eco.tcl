@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] .. lib setup.tcl]
 set ::build [file normalize $::env(ECO_BUILD)]
 set ::reports [file join $::build reports]
 file mkdir $::reports
-set ::corners {slow}
+set ::corners {slow fast}
+set ::clock_tree_built 1
 read_kit
 read_db [file normalize $::env(START_ODB)]
 read_constraints
@@ -70,6 +71,7 @@ foreach register $eco_registers {
 }
 
 # nets of the copied cones
+set port_buffers [dict create]
 proc cone_net {kind name pin} {
   switch $kind {
     net {
@@ -106,8 +108,19 @@ proc cone_net {kind name pin} {
         }
         set net $buffered
       }
-      touch $net
-      return $net
+      # The new loads get a buffer of their own, so the release's paths from the port keep their load. Taken
+      # straight from the port's buffer, they slowed tc_reset to a slot clock gate by 11.7 ps.
+      if {![dict exists $::port_buffers $name]} {
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+          "eco_swizzle_off_port_[dict size $::port_buffers]"]
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $::block "[$buffer getName]_net"]
+        [$buffer findITerm Y] connect $output
+        lappend ::added $buffer
+        touch $net
+        dict set ::port_buffers $name $output
+      }
+      return [dict get $::port_buffers $name]
     }
   }
   utl::error FLW 63 "unknown cone reference $kind"
@@ -357,20 +370,84 @@ close $file
 connect_supplies
 
 # legal sites for the new cells alone
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
-      $inst setPlacementStatus LOCKED
+proc legalize_added {} {
+  set statuses [dict create]
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::added $inst] < 0} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$::block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+legalize_added
+
+# hold on the new scan links
+# A new flop behind a clock gate sits in a chain beside ungated flops, and the first ECO run found its links
+# short of hold by up to 38.7 ps at FF, where placement parasitics had read about 20 ps more. Each link gets
+# delay cells until it has 35 ps on placement parasitics.
+estimate_parasitics -placement
+set links {}
+foreach register $eco_registers {
+  lassign $register kind name
+  if {$kind eq "new"} {
+    set inst [dict get $new_registers $name]
+    foreach iterm [concat [list [$inst findITerm SI]] [[[$inst findITerm QN] getNet] getITerms]] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [lsearch -exact $links $iterm] < 0} {
+        lappend links $iterm
+      }
     }
   }
 }
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
+set delay_cell [get_lib_cells HB4xp67_ASAP7_75t_L]
+unset_dont_use $delay_cell
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach iterm $links {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_min]
+    if {$slack < 35.0} {
+      lappend short [list $iterm $slack]
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach entry $short {
+    lassign $entry iterm slack
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    set name eco_swizzle_off_hold_$hold_cells
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    # the resizer makes the name unique, so the cell is found as the pin's new driver
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set cell [$driver getInst]
+      }
+    }
+    lappend added $cell
+    puts $summary [format "hold cell %s before %s/%s (%.1f ps)" [$cell getName] [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $slack]
+    incr hold_cells
+  }
+  estimate_parasitics -placement
 }
-check_placement -verbose
+set_dont_use $delay_cell
+legalize_added
+foreach iterm $links {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts $summary [format "scan link %s/%s hold %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [get_property $pin slack_min]]
+}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
