@@ -88,7 +88,13 @@ $(ECO_TOP)/final.gds: build/flores_udp/final.odb $(ECO_BUILD)/final.gds $(ECO_BU
 	LEVEL=flores_udp ECO_BUILD=$(ECO_TOP) START_ODB=build/flores_udp/final.odb \
 	  $(OPENROAD) -log $(ECO_TOP)/logs/top_gds.log flow/eco/top_gds.tcl
 
-eco: $(ECO_TOP)/final.gds
+# The database itself is a copy, so that sign-off compares it with its frozen start as a layout of its own.
+$(ECO_TOP)/final.odb: build/flores_udp/final.odb
+	mkdir -p $(ECO_TOP)
+	cp $< $@
+	cmp $< $@
+
+eco: $(ECO_TOP)/final.gds $(ECO_TOP)/final.odb
 .PHONY: eco
 
 eco-views: $(ECO_BUILD)/views/udp_copy.lef

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/flores_udp/synth.v"
-odb = "build/flores_udp/final.odb"
+odb = "build/eco/build/flores_udp/final.odb"
 gds = "build/eco/build/flores_udp/final.gds"
 
 # The top's database is release 1.1's and is not edited, only its GDS is written again around the ECO's partition.
