@@ -835,7 +835,9 @@ that the interface manual defines. These survivors are of the second kind.
        taken, so the ready is never used in that cycle (Bulk copy).
 
 Mutant numbers are those of the sign-off runs named in the run table, and the
-command may number the walker-queue mutants 98 and 109 in another run.
+command may number the walker-queue mutants 98 and 109 in another run. On the
+patched RTL of release 1.2 the draw of ``udp_copy`` numbers the extra step 12,
+and the command sets it aside in some runs and not in others.
 
 Release 1.2
 -----------
@@ -901,6 +903,20 @@ hangs on the clock leaf net of the nearest register behind its own clock gate,
 and follows the nearest chain cell of a chain with fewer than 400 cells, in
 chains 10 to 29, which hold only ``udp_copy`` flops on VDD_TC. The ECO writes
 its own chain file.
+
+The patched synthesis gave the estimate for the ECO: 104 cells added (the 12
+registers and 92 gates) and about 220 nets routed again. The layout adds a
+buffer for the new loads of each of the 5 input ports in the cones, since the
+first ECO run found the release's path from ``tc_reset`` to a slot clock gate
+11.7 ps slower with those loads on the port's own net. It also adds
+``HB4xp67`` delay cells on the new scan links until each has 35 ps of hold on
+placement parasitics, in up to three rounds, since a new flop behind a clock
+gate sits in a chain beside flops on the ungated tree and the first run
+missed hold on such a link by 38.7 ps at FF. Run 114 added 130 cells (21 of
+them delay cells), removed the 24 gates of the old xor, moved no cell and
+routed 217 nets again. Sign-off counts 314 nets whose wiring changed, because
+the router also re-laid nets beside the new pins. The longest chain holds
+377 cells.
 
 ``udp_copy`` keeps every pin and its outline, so the top's netlist and
 database are those of release 1.1. The views of the partition are written

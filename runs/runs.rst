@@ -1132,3 +1132,43 @@ column.
      - 0
      - 3,597
      - Release 1.1
+   * - 112
+     - ``udp_copy``
+     - ECO of descriptor bit 441 on run 108 (commit 85e134f): 104 cells added, 24 removed, none moved, 186 nets routed again, 0 router violations
+     -
+     -
+     -
+     -
+     - 0
+     - 7,340
+     - Release 1.2
+   * - 113
+     - ``udp_copy``
+     - sign-off of run 112 (``udp_copy_eco``): SIGNOFF FAIL, 26 passed; frozen (an except pattern matching no change), slack (setup from ``tc_reset``, hold at six endpoints, each on a new scan link), goals (306 nets routed again against 220)
+     - -11.7
+     -
+     - -38.7 FF
+     -
+     - 0
+     - 7,340
+     - Release 1.2
+   * - 114
+     - ``udp_copy``
+     - second ECO on run 108 (commit 0da7f70), with port buffers and delay cells on the new scan links: 130 cells added, 24 removed, none moved, 217 nets routed again, 0 router violations
+     -
+     -
+     -
+     -
+     - 0
+     - 7,343
+     - Release 1.2
+   * - 115
+     - ``udp_copy``
+     - sign-off of run 114 (``udp_copy_eco``) with a record: SIGNOFF FAIL, 28 passed, on the nets-rerouted goal alone (314 against 220); frozen and equivalence pass; 14.99 mW, drop 0.10%
+     - +3.9
+     - 0.00
+     - +9.7 FF
+     -
+     - 0
+     - 7,343
+     - Release 1.2

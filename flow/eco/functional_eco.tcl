@@ -390,8 +390,8 @@ legalize_added
 
 # hold on the new scan links
 # A new flop behind a clock gate sits in a chain beside ungated flops, and the first ECO run found its links
-# short of hold by up to 38.7 ps at FF, where placement parasitics had read about 20 ps more. Each link gets
-# delay cells until it has 35 ps on placement parasitics.
+# short of hold by up to 38.7 ps at FF. Each link gets delay cells until it has 35 ps on placement parasitics,
+# which leaves room for extracted wires.
 estimate_parasitics -placement
 set links {}
 foreach register $eco_registers {

@@ -13,6 +13,21 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
+Release 1.2 (commit 0da7f70) adds descriptor bit 441, `swizzle_off`, which
+turns the shared-memory swizzle off for a box, as a functional ECO on release
+1.1's routed databases (record "Release 1.2: descriptor bit 441 as a
+functional ECO"). The RTL, model and bench changes are patches in
+`eco/swizzle_off`. The ECO stage added 130 cells to `udp_copy` (12 scan flops,
+92 gates of the changed cones, 5 port buffers and 21 delay cells), removed
+24, moved none, and routed 217 nets again with every other wire kept. Its
+sign-off (run 115) passes every check but one goal: the frozen table, equivalence
+with the patched synthesis, setup +3.9 ps and hold +9.7 ps (release 1.1: +3.5
+and +9.5 ps), drop 0.10%, the bench figures unchanged. The goal on nets
+routed again, estimated at 220 from the patched synthesis, reads 314,
+because the router changed the wiring of about 100 nets beside the new
+cells. It stands in `signoff/pending`, so release 1.2 is not signed off.
+RELEASE12_TOP
+
 Release 1.1 passes sign-off at both levels. One `make signoff` from a clean
 checkout of commit ae6eef8 built both levels to GDS (runs 108 and 109, the
 same databases as runs 103 and 104). Its sign-off steps stopped at once,
