@@ -8,8 +8,10 @@ odb = "build/eco/build/flores_udp/final.odb"
 gds = "build/eco/build/flores_udp/final.gds"
 
 # The top's database is release 1.1's and is not edited, only its GDS is written again around the ECO's partition.
+# The start is the DEF that the release's finishing stage wrote beside that database: the command refuses a start
+# that is the final layout itself, even as a copy.
 [frozen]
-start = "build/flores_udp/final.odb"
+start = "build/flores_udp/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the functional change lies inside udp_copy, whose pins and outline stay as they are"
