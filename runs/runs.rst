@@ -1172,3 +1172,43 @@ column.
      - 0
      - 7,343
      - Release 1.2
+   * - 116
+     - ``flores_udp``
+     - sign-off of the top (``flores_udp_eco``) on run 114's views, in the same make signoff: SIGNOFF FAIL, 27 passed; frozen (its start was the final database itself), levels (run 115 said FAIL), goals (no figure without frozen); 61.9 mW, drop 1.82%
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     -
+     - 0
+     - 3,597
+     - Release 1.2
+   * - 117
+     - ``udp_copy``
+     - sign-off of run 114 again with a record, with the nets-rerouted row in the pending list: SIGNOFF OPEN, 28 passed, open on that goal alone
+     - +3.9
+     - 0.00
+     - +9.7 FF
+     -
+     - 0
+     - 7,343
+     - Release 1.2
+   * - 118
+     - ``flores_udp``
+     - top sign-off again after run 117, on a byte copy of run 109's database: SIGNOFF FAIL, 27 passed; frozen refused the copy as the final layout itself, goals without their figures, levels open on run 117
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     -
+     - 0
+     - 3,597
+     - Release 1.2
+   * - 119
+     - ``flores_udp``
+     - top sign-off with a record, frozen start release 1.1's final DEF: SIGNOFF OPEN, 29 passed, open on levels alone (the partition's nets-rerouted row); frozen 26 of 26
+     - +7.7
+     - 0.00
+     - +3.2 FF
+     -
+     - 0
+     - 3,597
+     - Release 1.2

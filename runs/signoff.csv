@@ -14,6 +14,21 @@ flores_udp,setup_slack_ns,0.007733
 flores_udp,synth_cells,24180
 flores_udp,timed_endpoints,41821
 flores_udp,wire_length_um,246970
+flores_udp_eco,bench_copy_gbps,217.6
+flores_udp_eco,bench_first_request_cycles,11
+flores_udp_eco,cell_area_um2,3597.12
+flores_udp_eco,core_area_um2,27589
+flores_udp_eco,die_area_um2,28354.7
+flores_udp_eco,excepted_endpoints,1825
+flores_udp_eco,exceptions,32
+flores_udp_eco,hold_slack_ns,0.003158
+flores_udp_eco,max_delays_ns,1.176
+flores_udp_eco,period_ns,1.176
+flores_udp_eco,power_mw,61.854
+flores_udp_eco,setup_slack_ns,0.007733
+flores_udp_eco,synth_cells,24180
+flores_udp_eco,timed_endpoints,41821
+flores_udp_eco,wire_length_um,246970
 udp_copy,bench_copy_gbps,217.6
 udp_copy,bench_first_request_cycles,11
 udp_copy,cell_area_um2,7330.65

@@ -25,8 +25,11 @@ with the patched synthesis, setup +3.9 ps and hold +9.7 ps (release 1.1: +3.5
 and +9.5 ps), drop 0.10%, the bench figures unchanged. The goal on nets
 routed again, estimated at 220 from the patched synthesis, reads 314,
 because the router changed the wiring of about 100 nets beside the new
-cells. It stands in `signoff/pending`, so release 1.2 is not signed off.
-RELEASE12_TOP
+cells. It stands in `signoff/pending`, so release 1.2 is not signed off. The top,
+whose database is release 1.1's with its GDS written again around the ECO's
+partition, gives SIGNOFF OPEN on its ECO configuration (run 119), open only
+on the partition's row, with the frozen table passing and every own check of
+`make signoff` passing on the ECO's netlists.
 
 Release 1.1 passes sign-off at both levels. One `make signoff` from a clean
 checkout of commit ae6eef8 built both levels to GDS (runs 108 and 109, the
@@ -79,6 +82,20 @@ estimates, and so are the power and drop figures. Open items stand in
 `signoff/pending`.
 
 ## Release
+
+Release 1.2 is commit 2bf971d on release 1.1's databases, with `udp_copy`
+from the ECO of run 114 (record "Release 1.2: descriptor bit 441 as a
+functional ECO"). Its figures beside release 1.1's:
+
+| figure | release 1.1 (runs 108 to 111) | release 1.2 (runs 114 to 119) |
+|---|---|---|
+| `udp_copy` cells added, removed, moved | | 130, 24, 0 (estimate 104 from the patched synthesis) |
+| `udp_copy` nets routed again | | 314 by sign-off (estimate 220), 217 given to the router |
+| `udp_copy` setup, hold | +3.5 ps, +9.5 ps | +3.9 ps, +9.7 ps |
+| top setup, hold | +7.7 ps, +3.2 ps | +7.7 ps, +3.2 ps |
+| flat setup, hold | +9.2 ps, +1.5 ps | +8.8 ps, +0.5 ps |
+| drop `udp_copy`; top VDD; summed VDD_TC, VSS | 0.10%; 1.82%; 0.38%, 1.80% | 0.10%; 1.82%; 0.38%, 1.81% (estimates) |
+| bench | 217.6 GB/s, first request 11 cycles | the same |
 
 Release 1.1 is commit ae6eef8, on the databases of runs 108 and 109, which
 are those of release 1.0. It takes the corrected power table of the locked
