@@ -129,8 +129,11 @@ changed the wiring of 314 nets, 97 more than the 217 that the stage gave it,
 against the estimate of 220. That goal is the one miss, and it stands in
 ``signoff/pending``.
 
-Top (run 116)
--------------
+.. image:: ../doc/udp_copy_eco.png
+   :alt: udp_copy after the ECO, signal metal faint, the 130 added cells marked in black
+
+Top (runs 116, 118 and 119)
+---------------------------
 
 The top's database is run 109's and is not edited. Its GDS is written again
 with run 114's partition in it (``flow/eco/top_gds.tcl``), and the

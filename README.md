@@ -13,14 +13,15 @@ level `flores_udp`.
 
 ![placed layout of flores_udp: register-file macros along the north edge, the udp_copy region below them, clamps in red on the east, VDD straps hatched red and VDD_TC straps hatched blue over the region](doc/flores_udp_layout.png)
 
-Release 1.2 (commit 0da7f70) adds descriptor bit 441, `swizzle_off`, which
+Release 1.2 (commit 2bf971d, with the ECO database of run 114, made at commit
+0da7f70) adds descriptor bit 441, `swizzle_off`, which
 turns the shared-memory swizzle off for a box, as a functional ECO on release
 1.1's routed databases (record "Release 1.2: descriptor bit 441 as a
 functional ECO"). The RTL, model and bench changes are patches in
 `eco/swizzle_off`. The ECO stage added 130 cells to `udp_copy` (12 scan flops,
 92 gates of the changed cones, 5 port buffers and 21 delay cells), removed
 24, moved none, and routed 217 nets again with every other wire kept. Its
-sign-off (run 115) passes every check but one goal: the frozen table, equivalence
+sign-off (runs 115 and 117) passes every check but one goal: the frozen table, equivalence
 with the patched synthesis, setup +3.9 ps and hold +9.7 ps (release 1.1: +3.5
 and +9.5 ps), drop 0.10%, the bench figures unchanged. The goal on nets
 routed again, estimated at 220 from the patched synthesis, reads 314,
