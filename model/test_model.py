@@ -131,6 +131,15 @@ class RequestTest(unittest.TestCase):
         self.assertEqual([request.smem for request in requests[:6]], [0x3FE5, 0x3FEC, 0x3FF7, 0x3FFE, 0x0001, 0x0008])
         self.assertEqual(requests[0].barrier, 0x2468)
 
+    def test_swizzle_off(self):
+        entry = m.Descriptor(dims=[128, 8, 1, 1, 1], box=[128, 8, 1, 1, 1], swizzle_off=1)
+        value = entry.pack()
+        self.assertEqual(value >> 441, 1)
+        self.assertEqual(m.Descriptor.unpack(value), entry)
+        group = m.CopyGroup.from_words([0xFFFFFE18, 0x12345, 0, 0, 0, 0, 0, 0xFE])
+        requests = m.box_requests(entry, group, warp=5)
+        self.assertEqual([request.smem for request in requests[:6]], [0x3FE1, 0x3FE9, 0x3FF1, 0x3FF9, 0x0001, 0x0009])
+
     def test_row_order_and_bounds(self):
         entry = m.Descriptor(base=0x10, dims=[8, 2, 3, 1, 1], strides=[0, 1, 100, 0, 0], box=[8, 3, 2, 1, 1])
         group = m.CopyGroup(smem=0, barrier=0, coords=[0, 0, 2, 0, 0], op=1)

@@ -206,6 +206,7 @@ class Descriptor:
     strides: list = field(default_factory=lambda: [0] * 5)
     box: list = field(default_factory=lambda: [1] * 5)
     size_code: int = 0
+    swizzle_off: int = 0
 
     @property
     def element_size(self):
@@ -224,6 +225,7 @@ class Descriptor:
         for d in range(1, 5):
             value |= (self.box[d] - 1) << (407 + 8 * (d - 1))
         value |= self.size_code << 439
+        value |= self.swizzle_off << 441
         return value
 
     @classmethod
@@ -235,6 +237,7 @@ class Descriptor:
         descriptor.box = [bit_field(value, 406, 400) + 1]
         descriptor.box += [bit_field(value, 414 + 8 * d, 407 + 8 * d) + 1 for d in range(4)]
         descriptor.size_code = bit_field(value, 440, 439)
+        descriptor.swizzle_off = bit_field(value, 441, 441)
         return descriptor
 
 
@@ -360,9 +363,11 @@ def box_requests(descriptor, group, warp):
             empty = 1
 
         shared = (group.smem + 128 * r) & 0x3FFFF
+        if not descriptor.swizzle_off:
+            shared = swizzle(shared)
         requests.append(Request(
             gaddr=address & ((1 << 57) - 1),
-            smem=swizzle(shared) >> 4,
+            smem=shared >> 4,
             first=first,
             last=last,
             empty=empty,

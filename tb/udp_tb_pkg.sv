@@ -60,6 +60,7 @@ package udp_tb_pkg;
   localparam int FIRST_ROW_BIT = 110;
   localparam int LAST_ROW_BIT = 111;
   localparam request_t WALKER_MASK = ~(request_t'(3'b111) << WALKER_LSB);
+  localparam request_t SWIZZLED_BITS = request_t'(3'b111) << 57;
 
   function automatic logic [63:0] alu_result(logic [4:0] opcode, logic [63:0] a, logic [63:0] b,
                                             logic [31:0] imm);
@@ -212,7 +213,9 @@ package udp_tb_pkg;
       end
 
       smem = words[17:0] + 18'(128 * r);
-      smem[6:4] = smem[6:4] ^ smem[9:7];
+      if (!desc[441]) begin
+        smem[6:4] = smem[6:4] ^ smem[9:7];
+      end
 
       first = empty ? 7'd0 : 7'(lo * element);
       last = empty ? 7'd0 : 7'((hi * element < 128 ? hi * element : 128) - 1);
@@ -241,6 +244,7 @@ package udp_tb_pkg;
     bit started = 1'b0;
     bit abortable = 1'b0;
     int abort_cycle = 0;
+    bit swizzle_off = 1'b0;
     request_t rows[$];
 
     function bit done();

@@ -16,10 +16,16 @@ proc scan_swap {} {
   set db [ord::get_db]
   set enable [scan_enable_net]
   set swapped 0
+  set kept 0
   set plain {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match *DFF* [$master getName]]} {
+      continue
+    }
+    # The kit has no scan flop with an asynchronous reset, so such flops stay off the chains.
+    if {[string match DFFASRHQN* [$master getName]]} {
+      incr kept
       continue
     }
     set twin [scan_twin [$master getName]]
@@ -47,7 +53,7 @@ proc scan_swap {} {
   if {[llength $plain] > 0} {
     utl::error FLW 2 "flops without a scan twin: [join [lrange $plain 0 9] {, }]"
   }
-  utl::report "scan: $swapped flops swapped to SDFH"
+  utl::report "scan: $swapped flops swapped to SDFH, $kept with an asynchronous reset kept"
 }
 
 # synthesis names a flop after its cell type, whose first polarity letter is the clock edge

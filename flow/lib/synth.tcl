@@ -36,10 +36,10 @@ opt -fast -purge
 splitnets
 yosys rename -wire {t:$_*DFF*}
 
-# flops only where a scan twin exists
+# flops only where a scan twin exists, and the kit's set-reset flop for an asynchronous reset
 set seq_lib $::platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-dfflegalize -cell {$_DFF_P_} 01
-dfflibmap -liberty $seq_lib -dont_use DFFHQx4* -dont_use DFFLQ* -dont_use DFFASRHQN* -dont_use SDF* -dont_use ICG*
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
+dfflibmap -liberty $seq_lib -dont_use DFFHQx4* -dont_use DFFLQ* -dont_use SDF* -dont_use ICG*
 opt -purge
 
 # delay-driven mapping, LVT first and SLVT allowed

@@ -43,6 +43,7 @@ module udp_copy #(
   logic [6:0]        box_last0;
   logic [4:1][7:0]   box_last;
   logic [1:0]        element_size;
+  logic              swizzle_off;
 
   udp_desc_table u_desc_table (
     .clk              (clk),
@@ -63,6 +64,7 @@ module udp_copy #(
     .box_last0        (box_last0),
     .box_last         (box_last),
     .element_size     (element_size),
+    .swizzle_off      (swizzle_off),
     .bist_select      (bist_select),
     .bist_clear       (bist_clear),
     .bist_write       (bist_write),
@@ -77,6 +79,7 @@ module udp_copy #(
   logic              box_accepted;
   logic [56:0]       box_address;
   logic [17:4]       box_smem;
+  logic              box_swizzle_off;
   logic [4:1][35:0]  box_stride;
   logic [4:1][7:0]   box_last_index;
   logic [4:1][8:0]   box_lo;
@@ -102,10 +105,12 @@ module udp_copy #(
     .box_last0        (box_last0),
     .box_last         (box_last),
     .element_size     (element_size),
+    .swizzle_off      (swizzle_off),
     .box_valid        (box_valid),
     .box_accepted     (box_accepted),
     .box_address      (box_address),
     .box_smem         (box_smem),
+    .box_swizzle_off  (box_swizzle_off),
     .box_stride       (box_stride),
     .box_last_index   (box_last_index),
     .box_lo           (box_lo),
@@ -147,6 +152,7 @@ module udp_copy #(
       .load           (walker_load[w]),
       .box_address    (box_address),
       .box_smem       (box_smem),
+      .box_swizzle_off (box_swizzle_off),
       .box_stride     (box_stride),
       .box_last_index (box_last_index),
       .box_lo         (box_lo),

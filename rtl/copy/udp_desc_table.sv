@@ -17,6 +17,7 @@ module udp_desc_table (
   output logic [6:0]        box_last0,
   output logic [4:1][7:0]   box_last,
   output logic [1:0]        element_size,
+  output logic              swizzle_off,
   input  logic [1:0]        bist_select,
   input  logic              bist_clear,
   input  logic              bist_write,
@@ -256,6 +257,7 @@ module udp_desc_table (
     end
     box_last0 <= merged[406:400];
     element_size <= merged[440:439];
+    swizzle_off <= merged[441];
   end
 
 endmodule

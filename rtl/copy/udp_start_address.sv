@@ -12,10 +12,12 @@ module udp_start_address (
   input  logic [6:0]        box_last0,
   input  logic [4:1][7:0]   box_last,
   input  logic [1:0]        element_size,
+  input  logic              swizzle_off,
   output logic              box_valid,
   output logic              box_accepted,
   output logic [56:0]       box_address,
   output logic [17:4]       box_smem,
+  output logic              box_swizzle_off,
   output logic [4:1][35:0]  box_stride,
   output logic [4:1][7:0]   box_last_index,
   output logic [4:1][8:0]   box_lo,
@@ -220,6 +222,7 @@ module udp_start_address (
   logic [4:1][35:0]             stage1_stride;
   logic [4:1][7:0]              stage1_box_last;
   logic [17:4]                  stage1_smem;
+  logic                         stage1_swizzle_off;
   logic [17:3]                  stage1_barrier;
   logic [1:0]                   stage1_op;
   logic [3:0]                   stage1_warp;
@@ -252,6 +255,7 @@ module udp_start_address (
     stage1_stride <= stride;
     stage1_box_last <= box_last;
     stage1_smem <= command_smem;
+    stage1_swizzle_off <= swizzle_off;
     stage1_barrier <= command_barrier;
     stage1_op <= command_op;
     stage1_warp <= command_warp;
@@ -326,6 +330,7 @@ module udp_start_address (
   logic [4:1][35:0]  stage2_stride;
   logic [4:1][7:0]   stage2_box_last;
   logic [17:4]       stage2_smem;
+  logic              stage2_swizzle_off;
   logic [17:3]       stage2_barrier;
   logic [1:0]        stage2_op;
   logic [3:0]        stage2_warp;
@@ -358,6 +363,7 @@ module udp_start_address (
     stage2_stride <= stage1_stride;
     stage2_box_last <= stage1_box_last;
     stage2_smem <= stage1_smem;
+    stage2_swizzle_off <= stage1_swizzle_off;
     stage2_barrier <= stage1_barrier;
     stage2_op <= stage1_op;
     stage2_warp <= stage1_warp;
@@ -393,6 +399,7 @@ module udp_start_address (
     box_stride <= stage2_stride;
     box_last_index <= stage2_box_last;
     box_smem <= stage2_smem;
+    box_swizzle_off <= stage2_swizzle_off;
     box_barrier <= stage2_barrier;
     box_op <= stage2_op;
     box_warp <= stage2_warp;

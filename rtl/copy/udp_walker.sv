@@ -7,6 +7,7 @@ module udp_walker #(
   input  logic              load,
   input  logic [56:0]       box_address,
   input  logic [17:4]       box_smem,
+  input  logic              box_swizzle_off,
   input  logic [4:1][35:0]  box_stride,
   input  logic [4:1][7:0]   box_last_index,
   input  logic [4:1][8:0]   box_lo,
@@ -93,6 +94,7 @@ module udp_walker #(
   logic              pending_gclk;
   logic [56:0]       pending_address;
   logic [17:4]       pending_smem;
+  logic              pending_swizzle_off;
   logic [4:1][35:0]  pending_stride;
   logic [4:1][7:0]   pending_last_index;
   logic [4:1][8:0]   pending_lo;
@@ -114,6 +116,7 @@ module udp_walker #(
   always_ff @(posedge pending_gclk) begin
     pending_address <= box_address;
     pending_smem <= box_smem;
+    pending_swizzle_off <= box_swizzle_off;
     pending_stride <= box_stride;
     pending_last_index <= box_last_index;
     pending_lo <= box_lo;
@@ -138,6 +141,7 @@ module udp_walker #(
   logic [17:3]       barrier;
   logic [1:0]        op;
   logic [3:0]        warp;
+  logic              swizzle_off;
 
   udp_clock_gate u_fixed_gate (
     .clk         (clk),
@@ -158,6 +162,7 @@ module udp_walker #(
       barrier <= box_barrier;
       op <= box_op;
       warp <= box_warp;
+      swizzle_off <= box_swizzle_off;
     end else begin
       stride <= pending_stride;
       last_index <= pending_last_index;
@@ -169,6 +174,7 @@ module udp_walker #(
       barrier <= pending_barrier;
       op <= pending_op;
       warp <= pending_warp;
+      swizzle_off <= pending_swizzle_off;
     end
   end
 
@@ -190,7 +196,7 @@ module udp_walker #(
   assign row_empty = ~&in_bounds | dim0_empty;
 
   assign request[56:0] = running[1];
-  assign request[70:57] = {smem[17:7], smem[6:4] ^ smem[9:7]};
+  assign request[70:57] = {smem[17:7], smem[6:4] ^ (smem[9:7] & ~{3{swizzle_off}})};
   assign request[77:71] = row_empty ? 7'd0 : first_byte;
   assign request[84:78] = row_empty ? 7'd0 : last_byte;
   assign request[85] = row_empty;
