@@ -4,6 +4,7 @@
     "rtl/common/udp_clock_gate.sv",
     "rtl/common/udp_clock_mux.sv",
     "rtl/common/udp_sync.sv",
+    "rtl/common/udp_reset_sync.sv",
     "rtl/common/udp_clamp.sv",
     "rtl/top/udp_rf_bank.sv",
     "rtl/top/udp_issue.sv",

@@ -79,8 +79,11 @@ module udp_config (
   // clamp controls; a stopped copy engine holds its last outputs, so the
   // clamps close with its clock, and reopen with it so that a held output is
   // taken exactly once
+  // The fill clamp also closes on the synchronized reset itself, because the
+  // configuration flops take their reset values only at the end of its first
+  // cycle.
   assign isolate      = (isolation || !clock_running || (copy_override && !copy_collar_release)) && !test_mode;
   assign isolate_fail = !(copy_collar_release || test_mode);
-  assign block_fill   = tc_reset || !clock_on;
+  assign block_fill   = rst || tc_reset || !clock_on;
 
 endmodule

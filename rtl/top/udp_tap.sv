@@ -35,13 +35,15 @@ module udp_tap (
   localparam logic [31:0] IDCODE_VALUE = 32'h0FD00001;
 
   // synchronizers
-  logic trst_sync_n;
+  // trst_n resets the TAP at once, with tck stopped too, as IEEE 1149.1 asks;
+  // only its release waits for the TAP clock
+  logic tap_reset_n;
   logic done_sync;
 
-  udp_sync u_trst_sync (
-    .clk (tap_clk),
-    .d   (trst_n),
-    .q   (trst_sync_n)
+  udp_reset_sync u_trst_sync (
+    .clk     (tap_clk),
+    .reset_n (trst_n),
+    .q_n     (tap_reset_n)
   );
 
   udp_sync u_done_sync (
@@ -76,8 +78,8 @@ module udp_tap (
     endcase
   end
 
-  always_ff @(posedge tap_clk) begin
-    if (!trst_sync_n) begin
+  always_ff @(posedge tap_clk or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -96,8 +98,10 @@ module udp_tap (
     end
   end
 
-  always_ff @(posedge tap_clk) begin
-    if (!trst_sync_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tap_clk or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= ir_shift;
@@ -126,8 +130,10 @@ module udp_tap (
     end
   end
 
-  always_ff @(posedge tap_clk) begin
-    if (!trst_sync_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(posedge tap_clk or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
+      control <= '0;
+    end else if (state == TEST_LOGIC_RESET) begin
       control <= '0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
       control <= dr_shift[12:0];
