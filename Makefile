@@ -20,7 +20,6 @@ SIGNOFF := signoff
 
 include flow/files.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # Stages are redone when the content of their sources changes, never for a date alone.
 # Each stage has a stamp (build/LEVEL/STAGE.inputs) with the sha1 of its sources, rewritten only when that changes,
@@ -252,7 +251,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 # make is called through a variable, so make -n prints the steps and runs none of them
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
-signoff-1.1:
+signoff:
 	mkdir -p build/signoff_steps
 	rm -f build/signoff_steps/status.txt
 	@step() { \
@@ -291,58 +290,6 @@ signoff-1.1:
 	@echo "steps:"; sed 's/^/  /' build/signoff_steps/status.txt
 	! grep -q '^FAIL' build/signoff_steps/status.txt
 
-# Sign-off of release 1.2 from a clean checkout: release 1.1's databases as make builds them, the ECO on them, a
-# whole sign-off run of each level's ECO configuration, and the project's own checks and the hand-off on the
-# ECO's netlists and views. Release 1.1's own sign-off (make signoff-1.1) stands from its release run.
-# The partition's ECO runs beside the top's flow, which does not read it.
-ECO_CHECKS := CHECKS_DIR=build/checks_eco
-ECO_NETLISTS := --netlist build/signoff/flores_udp_eco/layout/final.v \
-  --copy-netlist build/signoff/udp_copy_eco/layout/final.v
-signoff:
-	mkdir -p build/signoff_steps
-	rm -f build/signoff_steps/status.txt
-	@step() { \
-	  name=$$1; shift; start=$$SECONDS; \
-	  if "$$@" > build/signoff_steps/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result $$name $$((SECONDS - start)) s" | tee -a build/signoff_steps/status.txt; \
-	}; \
-	step final_udp_copy $(SIGNOFF_MAKE) build/udp_copy/final.gds; \
-	step views_udp_copy $(SIGNOFF_MAKE) views-udp_copy; \
-	{ \
-	  step eco_udp_copy $(SIGNOFF_MAKE) eco-udp_copy; \
-	  step eco_views_udp_copy $(SIGNOFF_MAKE) eco-views; \
-	  step signoff_udp_copy_eco $(SIGNOFF) run signoff/udp_copy_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-	    --out build/signoff/udp_copy_eco; \
-	  step reset_udp_copy_eco env $(ECO_CHECKS) python3 scripts/check_reset.py udp_copy \
-	    --netlist build/signoff/udp_copy_eco/layout/final.v; \
-	  step scan_udp_copy_eco env $(ECO_CHECKS) python3 scripts/check_scan.py udp_copy \
-	    --netlist build/signoff/udp_copy_eco/layout/final.v --chains build/eco/build/udp_copy/scan_chains.txt; \
-	} & partition=$$!; \
-	step final_flores_udp $(SIGNOFF_MAKE) build/flores_udp/final.gds; \
-	wait $$partition; \
-	step eco_flores_udp $(SIGNOFF_MAKE) eco; \
-	step signoff_flores_udp_eco $(SIGNOFF) run signoff/flores_udp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
-	  --out build/signoff/flores_udp_eco; \
-	step upf $(SIGNOFF_MAKE) check-upf; \
-	{ \
-	  step handoff_eco $(SIGNOFF_MAKE) handoff $(ECO_HANDOFF); \
-	  step timing_model_eco $(SIGNOFF_MAKE) check-timing-model $(ECO_HANDOFF) TIMING_MODEL_CHECK=build/checks_eco/timing_model; \
-	} & views=$$!; \
-	step reset_flores_udp_eco env $(ECO_CHECKS) python3 scripts/check_reset.py flores_udp $(ECO_NETLISTS); \
-	step isolation_eco env $(ECO_CHECKS) python3 scripts/check_isolation.py \
-	  --netlist build/signoff/flores_udp_eco/layout/final.v; \
-	step scan_flores_udp_eco env $(ECO_CHECKS) python3 scripts/check_scan.py flores_udp $(ECO_NETLISTS) \
-	  --copy-chains build/eco/build/udp_copy/scan_chains.txt; \
-	step mbist_eco env $(ECO_CHECKS) python3 scripts/check_mbist.py $(ECO_NETLISTS); \
-	step figures_eco python3 scripts/check_figures.py \
-	  --report flores_udp=build/signoff/flores_udp_eco/report.json --report udp_copy=build/signoff/udp_copy_eco/report.json \
-	  --odb flores_udp=build/signoff/flores_udp_eco/layout/final.odb --odb udp_copy=build/signoff/udp_copy_eco/layout/final.odb; \
-	step flat_timing_eco env $(ECO_CHECKS) python3 scripts/check_flat_timing.py $(ECO_NETLISTS) \
-	  --signoff flores_udp=build/signoff/flores_udp_eco --signoff udp_copy=build/signoff/udp_copy_eco; \
-	wait $$views
-	@echo "steps:"; sed 's/^/  /' build/signoff_steps/status.txt
-	! grep -q '^FAIL' build/signoff_steps/status.txt
-
 # The release bars on the databases that make signoff built and recorded. A release run compares its figures
 # with runs/signoff.csv and cannot write it, so it follows the recorded run.
 release:
@@ -351,7 +298,7 @@ release:
 	$(SIGNOFF) run signoff/flores_udp.toml -j $(SIGNOFF_JOBS) --release --out build/release/flores_udp \
 	  | tee build/release_flores_udp.log
 
-.PHONY: signoff signoff-1.1 release check-upf check-upf-cases check-isolation-cases
+.PHONY: signoff release check-upf check-upf-cases check-isolation-cases
 
 # The isolation check must fail with a clamp held open and with an always-on flop fed ahead of its clamp.
 check-isolation-cases:

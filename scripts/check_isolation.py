@@ -71,7 +71,8 @@ def watch_include(netlist, chains, stub, out):
     instance = common.partition_instance(netlist)
     scope = "dut." + instance + (" " if instance.startswith("\\") else "")
 
-    loaded = "".join(str(expected[name.lstrip("\\")]) for name, _ in reversed(flops))
+    # a flop off the chains (asynchronous reset) is marked x and must be known from its reset
+    loaded = "".join(str(expected.get(name.lstrip("\\"), "x")) for name, _ in reversed(flops))
     lines = [
         f"localparam int SHIFTS = {len(vectors)};",
         f"localparam int FLOPS = {len(flops)};",

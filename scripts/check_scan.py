@@ -87,7 +87,7 @@ def chain_include(chains, out):
 
 
 def check_members(chains, netlist, level):
-    present = {name.lstrip("\\"): pin for name, pin in common.flops(netlist)}
+    present = {name.lstrip("\\"): pin for name, pin in common.flops(netlist, scan_only=True)}
     missing = [name for members in chains.values() for name, _ in members if name not in present]
     if missing:
         raise common.CheckFailed(f"{len(missing)} chain cells are not flops of the {level} netlist, first {missing[0]}")
@@ -98,7 +98,8 @@ def check_members(chains, netlist, level):
                                  f"{level} netlist lacks, first {wrong[0]}")
     listed = sum(len(members) for members in chains.values())
     if listed != len(present):
-        raise common.CheckFailed(f"the {level} netlist has {len(present)} flops and its chains hold {listed}")
+        raise common.CheckFailed(f"the {level} netlist has {len(present)} scan flops and its chains hold {listed}")
+    return len(common.flops(netlist)) - len(present)
 
 
 def main():
@@ -116,14 +117,14 @@ def main():
         bench = common.require(common.ROOT / "tests" / "netlist" / f"{args.level}_scan_tb.sv", "bench")
         netlist = common.prepare_netlist(args.netlist or common.final_netlist(args.level), f"{name}_{args.level}")
         own = read_chains(args.chains or build / args.level / "scan_chains.txt")
-        check_members(own, netlist, args.level)
+        kept = {args.level: check_members(own, netlist, args.level)}
         design = [netlist]
         chains = {chain: ("dut", members) for chain, members in own.items()}
         spans = [(args.level, 0, len(own) - 1)]
         if args.level == "flores_udp":
             partition = common.prepare_netlist(args.copy_netlist or common.final_netlist("udp_copy"), f"{name}_udp_copy")
             inner = read_chains(args.copy_chains or build / "udp_copy" / "scan_chains.txt")
-            check_members(inner, partition, "udp_copy")
+            kept["udp_copy"] = check_members(inner, partition, "udp_copy")
             if len(own) != COPY_CHAIN_OFFSET:
                 raise common.CheckFailed(f"the top has {len(own)} chains, and udp_copy's start at {COPY_CHAIN_OFFSET}")
             instance = common.partition_instance(netlist)
@@ -139,7 +140,8 @@ def main():
         for level, first, last in spans:
             cells = sum(len(chains[chain][1]) for chain in range(first, last + 1))
             longest = max(len(chains[chain][1]) for chain in range(first, last + 1))
-            yield f"info: {level} chains {first} to {last}: {cells} cells, longest {longest}, every flop of its netlist listed"
+            yield (f"info: {level} chains {first} to {last}: {cells} cells, longest {longest}, every scan flop of its "
+                   f"netlist listed; {kept[level]} flops with an asynchronous reset are off the chains")
         yield from (line for line in lines if line.startswith("info: "))
 
     common.report(name, body)

@@ -14,6 +14,7 @@ LIBRARY = PLATFORM / "lib" / "NLDM"
 MACRO_MODELS = [ROOT / "macros" / name for name in ("udp_macro_fault.sv", "fakeram7_64x256.sv", "fakeregfile_128x64.sv")]
 LEVELS = ("udp_copy", "flores_udp")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)$")
+ASYNC_RESET = re.compile(r"^DFFASRHQN")
 VERDICT = re.compile(r"^(CHECK PASS|CHECK FAIL)$")
 MESSAGE = re.compile(r"^(info|fail): ")
 
@@ -109,10 +110,15 @@ def prepare_netlist(source, name):
     return out
 
 
-def flops(netlist):
-    """(instance, output pin) of every flop and latch, the instance as the netlist spells it."""
+def flops(netlist, scan_only=False):
+    """(instance, output pin) of every flop and latch, the instance as the netlist spells it.
+
+    scan_only leaves out the flops with an asynchronous reset, which have no scan twin in the kit.
+    """
     found = []
     for master, name in re.findall(r"^\s*((?:DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(?:L|SL|R))\s+(\\\S+|\w+)\s*\(", Path(netlist).read_text(), re.M):
+        if scan_only and ASYNC_RESET.match(master):
+            continue
         pin = "Q" if re.match(r"(DFFHQx|DFFLQx|DHL|DLL)", master) else "QN"
         found.append((name, pin))
     if not found:

@@ -71,7 +71,7 @@ reason = "core reset, asserted at once and released through two clk flops"
 scheme = "reset"
 from = ["trst_n"]
 to = ["tap.u_trst_sync.sync_first"]
-reason = "TAP reset, released through two flops on the TAP clock"
+reason = "TAP reset, asserted at once and released through two flops on the TAP clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -38,8 +38,8 @@ if {$tap_clock eq "tck"} {
 }
 set_input_delay {*}$tap_arrival 0 [get_ports trst_n]
 
-# trst_n is asynchronous and meets only the first flop of its synchronizer on the TAP clock.
-# It is held to one core cycle like rst_n, and hold has no meaning there.
+# trst_n is asynchronous and meets only the reset pins of its synchronizer's two flops on the TAP clock.
+# It is held to one core cycle like rst_n, and removal has no meaning there.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

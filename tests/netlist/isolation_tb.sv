@@ -101,6 +101,7 @@ module isolation_tb;
   int cycles = 0;
   int traffic_cycles = 0;
   int loaded = 0;
+  int held = 0;
   int operations = 0;
   int multiplies = 0;
   int back_to_back = 0;
@@ -263,8 +264,15 @@ module isolation_tb;
     end
     #1;
 
+    // flops off the chains are held by trst_n, which is low
     for (int i = 0; i < FLOPS; i++) begin
-      if (always_on_flops[i] === loaded_value[i]) begin
+      if (loaded_value[i] === 1'bx) begin
+        if ($isunknown(always_on_flops[i])) begin
+          complain($sformatf("%s is %b with trst_n low", flop_names[i], always_on_flops[i]));
+        end else begin
+          held++;
+        end
+      end else if (always_on_flops[i] === loaded_value[i]) begin
         loaded++;
       end else if ($isunknown(always_on_flops[i])) begin
         complain($sformatf("%s is %b after the scan load, not loaded", flop_names[i], always_on_flops[i]));
@@ -273,7 +281,8 @@ module isolation_tb;
                            always_on_flops[i], loaded_value[i]));
       end
     end
-    $display("info: %0d of %0d always-on flops loaded by %0d shifts", loaded, FLOPS, SHIFTS);
+    $display("info: %0d of %0d always-on flops loaded by %0d shifts, %0d held by trst_n", loaded, FLOPS, SHIFTS,
+             held);
 
     // leave test mode with the pattern's reset and isolation in force
     scan_en = 1'b0;
@@ -283,7 +292,6 @@ module isolation_tb;
     @(posedge clk);
     watching = 1'b1;
 
-    // trst_n passes its synchronizer on tck, so it is held for several tck periods
     repeat (64) @(negedge clk);
     trst_n = 1'b1;
     repeat (4) @(negedge clk);
