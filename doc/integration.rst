@@ -59,8 +59,9 @@ To restore it, the scheduler:
    pulses follow;
 #. fills the descriptors again, because their contents are lost with the rail.
 
-``fill_ready`` is low from the isolation ``CONFIG`` until the cycle after
-``tc_reset`` is cleared, so the L1 side needs no sequence of its own.
+The L1 side needs no sequence of its own, because ``fill_ready`` follows the
+configuration bits as the interface manual gives in section Descriptor table
+and fill.
 
 Clocks and resets
 -----------------
@@ -69,11 +70,13 @@ Clocks and resets
 same pin. ``tck`` runs at up to 50 MHz, asynchronous to ``clk``, and may be
 parked. The hand-off timing model gives the clock's insertion delay from
 ``clk`` and ``tck`` to the registers. ``rst_n`` and ``trst_n`` are asynchronous inputs with
-synchronizers inside the block. Because every flop has a synchronous reset,
-``rst_n`` must be held low for at least three ``clk`` cycles and ``trst_n`` for
-at least three ``tck`` cycles with the clocks running. A TAP left unreset with
-``tck`` parked cannot disturb the copy engine, because the MBIST override is a
-``clk`` flop that only a run start sets.
+synchronizers inside the block. Because the flops behind ``rst_n`` have a
+synchronous reset, ``rst_n`` must be held low for at least three ``clk``
+cycles with ``clk`` running. ``trst_n`` resets the TAP at once, with ``tck``
+running or parked, and the TAP follows ``tap_tms`` from the third ``tck``
+edge after it rises (interface manual, section Resets). Holding ``trst_n``
+low from power-up therefore keeps BIST_CTRL cleared whether ``tck`` runs or
+not.
 
 Timing at the boundary
 ----------------------

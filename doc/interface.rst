@@ -145,8 +145,7 @@ one clamp gate.
    * - ``trst_n``
      - in
      - 1
-     - asynchronous active-low TAP reset; hold low for at least three ``tck``
-       cycles
+     - asynchronous active-low TAP reset (section Resets)
    * - ``tap_tms``, ``tap_tdi``
      - in
      - 1
@@ -307,8 +306,8 @@ Status word
 The status word is taken in cycle 1 of the ``RDSTAT``. It shows every
 ``CONFIG`` issued before the ``RDSTAT``, including one issued in the cycle
 before it, and none issued after it. A rejected ``COPY`` reaches the error bit
-eight cycles after its issue, so an ``RDSTAT`` issued eight or more cycles after
-the copy sees it.
+eight cycles after its issue, not counting cycles in which the clock bit is 0,
+so an ``RDSTAT`` issued eight or more such cycles after the copy sees it.
 
 Configuration packet
 --------------------
@@ -345,12 +344,18 @@ error are 0, and the credit counter is 0.
 
 While the isolation bit is 1, and also while the clock bit is 0, every signal
 from ``udp_copy`` to the always-on logic is held at its clamp value, so no
-request, credit return or fill acceptance comes from it. A stopped copy engine
+request, credit return or fill acceptance comes from it. Isolation does not
+stop the walkers, so with the clock running the requests, credit returns and
+descriptor errors of copies in flight are lost behind the clamps, and a box
+can resume in its middle when isolation clears. Isolation is therefore set
+only while the scheduler holds all eight credits, or else ``tc_reset`` is set
+before isolation is cleared. A stopped copy engine
 holds its outputs, and the clamps keep a held request from being taken again. While the ``tc_reset`` bit is 1 ``udp_copy`` is held
 in synchronous reset, provided its clock runs. While the clock bit is 0 the
 copy-engine clock is stopped. It stops one cycle after the bit clears, so every
 ``COPY`` issued before the ``CONFIG`` and every fill beat taken before it still
-reach ``udp_copy``. The scheduler issues no ``COPY`` while the bit is 0. A copy
+reach ``udp_copy``. The scheduler issues no ``COPY`` from the ``CONFIG`` that
+clears the bit until the one that sets it again. A copy
 engine stopped in mid-traffic resumes where it stopped when the bit is set
 again. ``test_mode`` forces isolation off and the
 copy-engine clock on.
@@ -523,15 +528,19 @@ Credits
 The scheduler holds one credit for each walker slot, eight in all, and issues
 a ``COPY`` only against a credit. ``udp_copy`` returns a credit when a
 walker's box has had its last request taken by the arbiter, and when it
-rejects a copy. Returns are counted in an always-on credit counter that sends
-one ``iss_credit`` pulse in each cycle in which it is not zero. The counter is
-cleared while the ``tc_reset`` bit is 1 and ignores returns then. In the cycle
-after the ``tc_reset`` bit is cleared by a ``CONFIG``, it is loaded with 8.
+rejects a copy. Returns are counted in an always-on credit counter. In each
+cycle in which the counter is not zero it gives up one credit, and
+``iss_credit`` is high in the cycle after that cycle. The counter is cleared while the
+``tc_reset`` bit is 1 and ignores returns then. In the cycle after the
+``tc_reset`` bit is cleared by a ``CONFIG``, it is loaded with 8, so after a
+``CONFIG`` in cycle k that clears ``tc_reset`` the eight pulses are in cycles
+k + 4 to k + 11.
 
 The scheduler's count is zero from the ``CONFIG`` that sets ``tc_reset``, and
 it ignores ``iss_credit`` from that packet until the ``CONFIG`` that clears
 ``tc_reset``. The clearing packet must come at least eight cycles after the
-setting one, with the copy-engine clock bit 1 for at least four of them, so
+setting one, with the copy-engine clock bit 1 in at least four of the cycles
+between the two packets, so
 that every return in flight has reached the counter and been dropped and
 ``udp_copy`` has been reset. After ``rst_n`` the scheduler's count is zero.
 
@@ -570,13 +579,17 @@ request of its box, pending slots included. After a ``tc_reset`` it is taken
 from the high half filled again.
 
 With no lookups, the fill port takes a beat in every cycle. Its rate is
-specified only when no ``COPY`` was issued in the previous eight cycles. ``fill_ready`` is
-low while the isolation bit or the ``tc_reset`` bit is 1, or
-the clock bit is 0, and may be high in the first cycle after the last of these
-ends. A fill beat taken in that cycle is written.
+specified only when no ``COPY`` was issued in the previous eight cycles.
+``fill_ready`` is low while ``rst_n`` acts, while the isolation bit or the
+``tc_reset`` bit is 1, and while the clock bit is 0, and may be high in the
+first cycle after the last of these ends. A fill beat taken in that cycle is
+written.
 
 Resets
 ------
+
+For ``rst_n``, cycle a is the first cycle in which it is low at the pin and
+cycle r the first in which it is high again.
 
 .. list-table::
    :header-rows: 1
@@ -585,18 +598,27 @@ Resets
    * - reset
      - effect
    * - ``rst_n``
-     - Resets everything clocked by ``clk``: the pipe (no result in flight
-       is written), the configuration (isolation and ``tc_reset`` on, clock
-       bit off), the credit counter, the arbiter and port buffers (valid
-       low), the operand output, and the BIST controller. It does not reset the
-       TAP. Ports accept nothing while it is asserted and for the two
-       cycles of its synchronizer after it is released. The first issue is
-       taken in the first cycle in which the synchronized reset is low.
+     - Passes a two-flop synchronizer in both directions and acts from cycle
+       a + 2 to cycle r + 1. It resets the always-on logic: the pipe, the
+       configuration (isolation and ``tc_reset`` on, clock bit off), the
+       credit counter, the arbiter and port buffers, the operand output, and
+       the BIST controller. Results of operations issued up to cycle a - 4
+       are written and later ones are not. Ports accept nothing while it
+       acts, and the request ports, ``iss_credit`` and ``opnd_*`` are idle
+       from cycle a + 3. The first issue is taken in cycle r + 2. It does not
+       reset the TAP. It leaves ``udp_copy`` stopped as it was, because the
+       copy-engine clock stops with the clock bit before the reset reaches
+       it. Steps 2 to 5 of the power-up sequence restart it and fill the
+       descriptors again.
    * - ``trst_n``
      - Returns the TAP to Test-Logic-Reset, with IDCODE selected and BIST_CTRL
-       cleared, on the third ``tck`` edge while it is low, because the reset
-       passes a two-flop synchronizer first. It aborts
-       nothing in the ``clk`` domain: a BIST run in progress finishes.
+       cleared, as soon as it is low, with ``tck`` running or stopped, and
+       holds it there. No ``tck`` edge changes the TAP while it is low. Its
+       release passes a two-flop synchronizer on ``tck``, so the TAP stays in
+       Test-Logic-Reset on the first two ``tck`` edges after it rises,
+       whatever ``tap_tms`` is, and the third edge is the first to follow
+       ``tap_tms``. It aborts nothing in the ``clk`` domain: a BIST run in
+       progress finishes.
    * - ``tc_reset``
      - Resets ``udp_copy``: walkers, start-address unit, fill buffer, valid
        bits. Requests already in the arbiter still leave. ``fill_ready`` is
@@ -644,7 +666,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - ``BIST_CTRL``
      - 13
      - bit 0 run, bits 10:1 macro mask, bit 11 algorithm, bit 12 copy-engine
-       test
+       test; Capture-DR captures its current value
    * - 1001
      - ``BIST_STATUS``
      - 11
@@ -696,7 +718,8 @@ Scan
 ----
 
 Thirty chains of at most 400 flops each. Chains 0 to 9 hold only always-on
-flops and chains 10 to 29 only ``udp_copy`` flops. ``test_mode`` high selects
+flops and chains 10 to 29 only ``udp_copy`` flops. The TAP flops that
+``trst_n`` resets are on no chain. ``test_mode`` high selects
 ``clk`` for the TAP flops, forces isolation off and runs the copy-engine clock.
 ``scan_en`` high shifts. Scan cells are mux-D flops with an inverting output,
 so the data of each chain may arrive inverted; the chain order is written with

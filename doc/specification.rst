@@ -316,7 +316,9 @@ descriptor fail bits, which hold 1 so that an isolated collar reads as a
 failure. All but the fail-bit clamps are closed while the isolation bit is 1
 or the clock bit is 0, and forced open by ``test_mode``. The fail-bit clamps are open only while a descriptor
 BIST run holds the override after its reset phase, or in ``test_mode``. The
-``fill_ready`` clamp is also closed while the ``tc_reset`` bit is 1.
+``fill_ready`` clamp is also closed while the ``tc_reset`` bit is 1 and while
+the synchronized ``rst_n`` is asserted, since the configuration flops take
+their reset values only at the end of its first cycle.
 
 The copy-engine clock comes from ``clk`` through a ``udp_clock_gate`` in the
 top level whose enable is the clock bit, the BIST override, or ``test_mode``.
@@ -340,9 +342,14 @@ Clocks, resets and modes
      - 20 ns
      - the TAP, through the test clock mux; asynchronous to ``clk``
 
-Every reset is synchronous, because no ASAP7 scan flop has an asynchronous
-reset. ``rst_n`` and ``trst_n`` are each synchronized by two flops in their own
-domain.
+Every reset but the TAP's is synchronous, because no ASAP7 scan flop has an
+asynchronous reset. ``rst_n`` is synchronized by two flops on ``clk``. IEEE
+1149.1 asks for a TAP reset that acts with ``tck`` stopped, so the TAP's state,
+instruction and BIST_CTRL registers use the kit's set-reset flop
+(``DFFASRHQNx1``), which ``trst_n`` clears at once through ``udp_reset_sync``.
+Only the release passes its two flops on the TAP clock. These flops have no
+scan twin and stay off the chains. The interface manual gives the behaviour at
+the pins (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +391,7 @@ Crossings
      - two flops on ``clk``
    * - ``trst_n``
      - reset
-     - two flops on ``tck``
+     - asserted at once, released through two flops on ``tck``
    * - BIST_CTRL run bit
      - synchronizer
      - two flops on ``clk``; the edge detector is loaded from it during
@@ -620,7 +627,8 @@ Test
 ----
 
 Full scan uses mux-D scan flops in chains that stay in one power domain, at
-most 400 flops each, stitched by location. The TAP's TDO flop is the only
+most 400 flops each, stitched by location. Every flop is on a chain but those
+that ``trst_n`` resets. The TAP's TDO flop is the only
 falling-edge flop. It stays inside its chain, where it takes the bit of the
 flop before it half a cycle later and adds no shift cycle, and never ends a
 chain, where it would leave half a cycle to ``scan_out``. Clock gates are ICG cells behind ``udp_clock_gate``, with
@@ -756,7 +764,7 @@ A walker request is taken at the end of a cycle with ``walk_valid[w]`` and
 ``walk_ready[w]`` both high. A credit is returned for the request with
 ``last_row`` set. ``fill_ready`` is driven so that the fill input register
 and the fill buffer never overflow. Its reset value is 1, since the buffer is
-empty, and the top masks it while ``tc_reset`` or isolation is on.
+empty, and the top masks it as section Isolation and power gives.
 
 BIST bus
 ~~~~~~~~
