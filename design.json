@@ -74,9 +74,9 @@
       "+test=copy_model",
       "+test=bounds",
       "+test=backpressure",
-      "+test=resets",
+      "+test=fill_reset,resets",
       "+test=power",
-      "+test=mbist",
+      "+test=trst_stopped,mbist",
       "+test=credits",
       "+test=refill",
       "+test=fill_race"

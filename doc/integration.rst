@@ -162,11 +162,8 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
 finished databases and the last sign-off run. They are built, not committed.
-For release 1.2, ``make signoff`` writes them into ``build/handoff_eco/``
-from the ECO's partition: its GDS, netlist and parasitics change, and so do
-the top's GDS and the timing model, while the LEF, the UPF, the constraints
-and the top's netlist are release 1.1's. Software written for release 1.1
-must clear descriptor bit 441 (interface manual, Descriptor layout).
+Software written for release 1.1 must clear descriptor bit 441 (interface
+manual, Descriptor layout).
 
 .. list-table::
    :header-rows: 1

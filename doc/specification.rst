@@ -847,22 +847,13 @@ command may number the walker-queue mutants 98 and 109 in another run. On the
 patched RTL of release 1.2 the draw of ``udp_copy`` numbers the extra step 12,
 and the command sets it aside in some runs and not in others.
 
-Release 1.2
------------
+Descriptor bit 441
+------------------
 
-Release 1.2 defines descriptor bit 441 as ``swizzle_off`` (interface manual,
-Descriptor layout) and is made as an ECO on release 1.1. The sources and the
-databases of both levels of release 1.1 stay frozen. The change is kept as
-patches to the RTL, the reference model, the testbench and its vectors under
-``eco/swizzle_off``, which are applied to a copy of the sources. The ECO
-starts from release 1.1's routed ``udp_copy`` database and changes only the
-cells of the changed cones, the nets that touch them, and fill.
-
-The bit travels beside fields that already make the same trip, and no stage,
-port or clock gate is added. The first-request path, the request rate, the
-credits and the reset and power behaviour are those of release 1.1. The
-change adds twelve registers to ``udp_copy``, each a D flop without reset,
-clocked through the existing gate of its neighbours.
+Bit 441 (``swizzle_off``, interface manual, Descriptor layout) travels beside
+fields that already make the same trip, and no stage, port or clock gate is
+added for it. Twelve registers of ``udp_copy`` carry it, each a D flop without
+reset, clocked through the existing gate of its neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -891,44 +882,13 @@ clocked through the existing gate of its neighbours.
      - ``box_swizzle_off`` for a new box, ``pending_swizzle_off`` for a
        promoted one
 
-The walker rows stand for w = 0 to 3. Apart from these registers, the only
-changed cones are those of the twelve walker output bits
-``walk_data[112w+57+k]`` (k = 0 to 2, w = 0 to 3), which carry ``smem``
-T[6:4]. Every other output of ``udp_copy`` keeps its logic.
+The walker rows stand for w = 0 to 3. The bit selects, for each walker, the
+three output bits ``walk_data[112w+57+k]`` (k = 0 to 2), which carry ``smem``
+T[6:4].
 
-The cones are taken from a synthesis of the patched RTL by the flow's own
-script. Registers whose next-state function differs are found by comparing
-generic gate netlists of both RTL versions, and each one's fan-in cone in the
-patched synthesis is copied into the database down to registers, macro pins
-and ports, without the synthesis buffers. The new registers keep their RTL
-names. The gates of the old cones that lose their loads are removed. The new
-cells are placed at the mean of their placed neighbours and legalized with
-every other cell locked, the nets that touch them are routed again with every
-other wire kept, and fill is placed again.
-
-The twelve flops are mux-D scan flops like the rest of the partition. Each one
-hangs on the clock leaf net of the nearest register behind its own clock gate,
-and follows the nearest chain cell of a chain with fewer than 400 cells, in
-chains 10 to 29, which hold only ``udp_copy`` flops on VDD_TC. The ECO writes
-its own chain file.
-
-The patched synthesis gave the estimate for the ECO: 104 cells added (the 12
-registers and 92 gates) and about 220 nets routed again. The layout adds a
-buffer for the new loads of each of the 5 input ports in the cones, since the
-first ECO run found the release's path from ``tc_reset`` to a slot clock gate
-11.7 ps slower with those loads on the port's own net. It also adds
-``HB4xp67`` delay cells on the new scan links until each has 35 ps of hold on
-placement parasitics, in up to three rounds, since a new flop behind a clock
-gate sits in a chain beside flops on the ungated tree and the first run
-missed hold on such a link by 38.7 ps at FF. Run 114 added 130 cells (21 of
-them delay cells), removed the 24 gates of the old xor, moved no cell and
-routed 217 nets again. Sign-off counts 314 nets whose wiring changed, because
-the router also re-laid nets beside the new pins. The longest chain holds
-377 cells.
-
-``udp_copy`` keeps every pin and its outline, so the top's netlist and
-database are those of release 1.1. The views of the partition are written
-again from the ECO's database: GDS, netlist, Liberty at each corner and the
-sign-off parasitics, and with them the top's GDS, the hand-off timing model
-and the partition's chain file. The LEF, the UPF, the constraints and the
-top's netlist do not change.
+Release 1.2 added the bit as an ECO on the routed databases of release 1.1.
+Its patches (``eco/swizzle_off``), ECO scripts (``flow/eco.mk``,
+``flow/eco/``) and sign-off configurations (``udp_copy_eco``,
+``flores_udp_eco``) stay in the tree outside the build and run at the commit
+that the README names. The RTL carries the bit, and both levels are built
+from it by the flow.

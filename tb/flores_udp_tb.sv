@@ -720,6 +720,7 @@ module flores_udp_tb;
   bit fill_auto = 1'b1;
   int fill_percent = 100;
   int ready_percent[2] = '{100, 100};
+  bit fill_held_open = 1'b0;
 
   function automatic void check_opnd();
     opnd_t expected;
@@ -786,6 +787,9 @@ module flores_udp_tb;
   function automatic void check_fill();
     if (fill_ready && (config_active.isolation || config_active.tc_reset || !config_active.clock)) begin
       fail("fill_ready high while isolation or tc_reset is on, or the copy-engine clock is off");
+    end
+    if (fill_held_open && !fill_ready) begin
+      fail("fill_ready dropped with the copy engine up and idle");
     end
     if (fill_valid && fill_ready) begin
       desc_take(fill_index, fill_half, fill_data);
@@ -1397,13 +1401,24 @@ module flores_udp_tb;
     // trst_n is held for four tck edges, then the two synchronizer edges are
     // given before the TAP is moved to Run-Test/Idle. With tms low the
     // whole sequence leaves the reset to trst_n alone.
-    task tap_reset(bit tms_value = 1'b1);
+    task tap_reset(bit tms_value = 1'b1, int low_edges = 4);
       bit unused;
-      for (int edge_count = 0; edge_count < 6; edge_count++) begin
-        tap_requests.push_back('{reset: edge_count < 4, tms: tms_value, tdi: 1'b0, sample: 1'b0});
+      for (int edge_count = 0; edge_count < low_edges + 2; edge_count++) begin
+        tap_requests.push_back('{reset: edge_count < low_edges, tms: tms_value, tdi: 1'b0, sample: 1'b0});
       end
       tap_clock(1'b0, 1'b0, unused);
       step();
+    endtask
+
+    // a data scan that ends in Exit1-DR, without its update
+    task tap_scan_to_exit(int length, logic [63:0] data_in);
+      bit unused;
+      tap_step(1'b1);
+      tap_step(1'b0);
+      tap_step(1'b0);
+      for (int i = 0; i < length; i++) begin
+        tap_clock(i == length - 1, data_in[i], unused);
+      end
     endtask
 
     task check_idcode();
@@ -3045,6 +3060,180 @@ module flores_udp_tb;
       config_packet(CLEAR_ERROR);
     endtask
 
+    task test_trst_stopped();
+      for (int test_bit = 0; test_bit < 2; test_bit++) begin
+        trst_stopped_pass(1'(test_bit));
+      end
+    endtask
+
+    // A BIST_CTRL scan with the run bit is left in Exit1-DR when tck parks,
+    // and trst_n falls while it is parked. The first tck edges after the
+    // restart must not reach Update-DR.
+    task trst_stopped_pass(bit test_bit);
+      logic [63:0] value;
+      int warp;
+      warp = 6 + test_bit;
+
+      // pending scan
+      tck_running = 1'b1;
+      tap_reset();
+      tap_instruction(IR_BIST_CTRL);
+      tap_scan_to_exit(13, 64'({test_bit, 1'b0, 10'h0FF, 1'b1}));
+
+      // park tck low, then trst_n
+      tck_running = 1'b0;
+      idle(20);
+      -> trst_assert;
+      idle(4);
+
+      // traffic with the TAP held in reset
+      reset_pulse(10, 1'b0);
+      engine_up();
+      for (int k = 0; k < 8; k++) begin
+        fill_descriptor(k, random_descriptor());
+      end
+      wait_fill();
+      for (int g = 0; g < 8; g++) begin
+        set_group(warp, g, random_group(8 * test_bit + g));
+      end
+      for (int k = 0; k < 8; k++) begin
+        copy(warp, k, k);
+      end
+      wait_quiet();
+      idle(8);
+
+      // The first edge after the restart already sees trst_n low, so five
+      // queued low edges give six.
+      fill_held_open = 1'b1;
+      tck_running = 1'b1;
+      tap_reset(1'b1, 5);
+
+      // A register-file run of March C- would be over long before this.
+      idle(4000);
+      tap_instruction(IR_BIST_STATUS);
+      tap_data(11, 64'h0, value);
+      if (value[0] !== 1'b0) begin
+        fail($sformatf("test bit %0d: BIST done is set after trst_n with a parked tck (status %b)", test_bit,
+                       value[10:0]));
+      end
+      tap_instruction(IR_BIST_CTRL);
+      tap_data(13, 64'h0, value);
+      if (value[12:0] !== 13'h0) begin
+        fail($sformatf("test bit %0d: BIST_CTRL reads %b after trst_n, expected 0", test_bit, value[12:0]));
+      end
+
+      // pairs written under the TAP reset
+      for (int p = 0; p < 32; p += 2) begin
+        operand_read(warp, p, p + 1);
+      end
+      idle(8);
+      fill_held_open = 1'b0;
+
+      // copies after the TAP reset
+      for (int k = 0; k < 8; k++) begin
+        copy(warp, 7 - k, k);
+      end
+      wait_quiet();
+      if (sched_count != CREDITS) begin
+        fail($sformatf("test bit %0d: %0d credits after the copies, expected 8", test_bit, sched_count));
+      end
+      $display("trst_stopped: pass with test bit %0d done", test_bit);
+    endtask
+
+    // rst_n is low from time 0, and the fill clamp must be closed once the
+    // synchronized reset acts, from the third cycle.
+    task test_fill_reset();
+      while (cycle < 24) begin
+        if (cycle >= 2 && fill_ready !== 1'b0) begin
+          fail($sformatf("fill_ready is %b at power-up with rst_n low", fill_ready));
+        end
+        step();
+      end
+      start_up();
+      for (int round = 0; round < 3; round++) begin
+        fill_reset_round(round, 3 + 2 * round);
+      end
+    endtask
+
+    // rst_n falls in cycle a with a fresh beat offered in every cycle. From
+    // cycle a + 2 to one cycle past the first high cycle the synchronized
+    // reset acts, and no beat may be taken.
+    task fill_reset_round(int round, int low_cycles);
+      int first_low;
+      int first_high;
+      int serial;
+      beat_t beat;
+      logic [511:0] descriptor;
+
+      wait_quiet();
+      idle(8);
+      fill_auto = 1'b0;
+      serial = 0;
+      first_low = cycle + 3;
+      first_high = first_low + low_cycles;
+      while (cycle < first_high + 6) begin
+        if (cycle < first_low && fill_ready !== 1'b1) begin
+          fail($sformatf("round %0d: fill_ready low before the reset, with the copy engine idle", round));
+        end
+        if (cycle >= first_low + 2 && cycle <= first_high + 1 && fill_ready !== 1'b0) begin
+          fail($sformatf("round %0d: fill_ready high %0d cycles after rst_n fell", round, cycle - first_low));
+        end
+        if (cycle == first_low) begin
+          next_rst_n = 1'b0;
+          config_model = CONFIG_AFTER_RESET;
+          error_model = 1'b0;
+          sched_count = 0;
+          credit_ignore = 1'b1;
+        end
+        if (cycle == first_high) begin
+          next_rst_n = 1'b1;
+        end
+        next_fill_valid = 1'b1;
+        next_fill_index = 6'(40 + serial % 16);
+        next_fill_half = 1'(serial / 16);
+        next_fill_data = {8{$urandom}};
+        serial++;
+        step();
+      end
+      next_fill_valid = 1'b0;
+      fill_auto = 1'b1;
+
+      // power-up sequence, with the high half of descriptor 50 held on the port
+      config_packet(SET_CLOCK);
+      idle(4);
+      config_packet(CLEAR_ISOLATION);
+      descriptor = random_descriptor();
+      beat.index = 6'd50;
+      beat.half = 1'b1;
+      beat.data = descriptor[511:256];
+      hold_fill(beat);
+      idle(3);
+      clear_tc_reset_with_fill();
+      idle(30);
+      if (sched_count != CREDITS) begin
+        fail($sformatf("round %0d: %0d credits after the bring-up, expected 8", round, sched_count));
+      end
+
+      // refill, and copies of the beat taken first
+      beat.half = 1'b0;
+      beat.data = descriptor[255:0];
+      fill_queue.push_back(beat);
+      for (int k = 0; k < 4; k++) begin
+        fill_descriptor(k, random_descriptor());
+      end
+      wait_fill();
+      for (int g = 0; g < 8; g++) begin
+        set_group(11, g, random_group(16 * round + g));
+      end
+      copy(11, round, 50);
+      for (int k = 0; k < 4; k++) begin
+        copy(11, 4 + k, k);
+      end
+      wait_quiet();
+      read_status(0);
+      $display("fill_reset: round %0d with rst_n low for %0d cycles done", round, low_cycles);
+    endtask
+
   endclass
 
   stimulus driver = new();
@@ -3052,6 +3241,8 @@ module flores_udp_tb;
   // main
   initial begin
     int limit_us;
+    string names[$];
+    int from;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -3077,24 +3268,37 @@ module flores_udp_tb;
       end
     join_none
 
+    // a run may name several tests, separated by commas, which run in turn
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+
     @(negedge clk);
-    case (test_name)
-      "workload": driver.test_workload();
-      "first_request": driver.test_first_request();
-      "pipe": driver.test_pipe();
-      "copy_model": driver.test_copy_model();
-      "bounds": driver.test_bounds();
-      "backpressure": driver.test_backpressure();
-      "resets": driver.test_resets();
-      "power": driver.test_power();
-      "mbist": driver.test_mbist();
-      "credits": driver.test_credits();
-      "refill": driver.test_refill();
-      "fill_race": driver.test_fill_race();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("test %s: %0d boxes, %0d rejected copies, %0d requests, %0d credit pulses, %0d cycles",
-             test_name, box_count, rejected_count, taken_total, credit_pulses, cycle);
+    foreach (names[n]) begin
+      case (names[n])
+        "workload": driver.test_workload();
+        "first_request": driver.test_first_request();
+        "pipe": driver.test_pipe();
+        "copy_model": driver.test_copy_model();
+        "bounds": driver.test_bounds();
+        "backpressure": driver.test_backpressure();
+        "resets": driver.test_resets();
+        "power": driver.test_power();
+        "mbist": driver.test_mbist();
+        "credits": driver.test_credits();
+        "refill": driver.test_refill();
+        "fill_race": driver.test_fill_race();
+        "trst_stopped": driver.test_trst_stopped();
+        "fill_reset": driver.test_fill_reset();
+        default: fail($sformatf("unknown test %s", names[n]));
+      endcase
+      $display("test %s: %0d boxes, %0d rejected copies, %0d requests, %0d credit pulses, %0d cycles",
+               names[n], box_count, rejected_count, taken_total, credit_pulses, cycle);
+    end
     finish_run();
   end
 
