@@ -13,7 +13,7 @@ Ports
 Every port but ``tck``, ``trst_n``, ``rst_n`` and the TAP pins is synchronous
 to the rising edge of ``clk``. Every input is registered within one stage of
 its pin and every output is driven from a register, or from a register through
-one clamp gate.
+one gate (a clamp, or the TAP reset on ``tap_tdo``).
 
 .. list-table:: Issue and operand interface (north edge)
    :header-rows: 1
@@ -611,9 +611,12 @@ cycle r the first in which it is high again.
        it. Steps 2 to 5 of the power-up sequence restart it and fill the
        descriptors again.
    * - ``trst_n``
-     - Returns the TAP to Test-Logic-Reset, with IDCODE selected and BIST_CTRL
-       cleared, as soon as it is low, with ``tck`` running or stopped, and
-       holds it there. No ``tck`` edge changes the TAP while it is low. Its
+     - Returns the TAP to Test-Logic-Reset, with IDCODE selected, the
+       BIST_CTRL run bit cleared and ``tap_tdo`` at 0, as soon as it is low,
+       with ``tck`` running or stopped, and holds it there. The other BIST_CTRL
+       bits are cleared on the first ``tck`` edge, so a run whose start is
+       already on its way into the ``clk`` domain keeps its mask. No ``tck``
+       edge updates a TAP register while it is low. Its
        release passes a two-flop synchronizer on ``tck``, so the TAP stays in
        Test-Logic-Reset on the first two ``tck`` edges after it rises,
        whatever ``tap_tms`` is, and the third edge is the first to follow

@@ -344,12 +344,16 @@ Clocks, resets and modes
 
 Every reset but the TAP's is synchronous, because no ASAP7 scan flop has an
 asynchronous reset. ``rst_n`` is synchronized by two flops on ``clk``. IEEE
-1149.1 asks for a TAP reset that acts with ``tck`` stopped, so the TAP's state,
-instruction and BIST_CTRL registers use the kit's set-reset flop
-(``DFFASRHQNx1``), which ``trst_n`` clears at once through ``udp_reset_sync``.
-Only the release passes its two flops on the TAP clock. These flops have no
-scan twin and stay off the chains. The interface manual gives the behaviour at
-the pins (section Resets).
+1149.1 asks for a TAP reset that acts with ``tck`` stopped, so the TAP's state
+and instruction registers and the BIST_CTRL run bit use the kit's set-reset
+flop (``DFFASRHQNx1``), which ``trst_n`` clears at once through
+``udp_reset_sync``, and the same reset gates ``tap_tdo``. Only the release
+passes the synchronizer's two flops on the TAP clock. The other BIST_CTRL bits
+are cleared on the first ``tck`` edge in Test-Logic-Reset, because clearing
+them at once could change the mask under a run start already in the run bit's
+synchronizer. The 23 set-reset flops have no scan twin and stay off the
+chains. The interface manual gives the behaviour at the pins (section
+Resets).
 
 .. list-table::
    :header-rows: 1

@@ -130,13 +130,24 @@ module udp_tap (
     end
   end
 
+  // The run bit clears at once. The other bits clear on the next edge in
+  // Test-Logic-Reset, because a run start already in the clk synchronizer
+  // still takes them.
   always_ff @(posedge tap_clk or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
-      control <= '0;
+      control[0] <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
-      control <= '0;
+      control[0] <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
-      control <= dr_shift[12:0];
+      control[0] <= dr_shift[0];
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    if (state == TEST_LOGIC_RESET) begin
+      control[12:1] <= '0;
+    end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
+      control[12:1] <= dr_shift[12:1];
     end
   end
 
@@ -145,15 +156,19 @@ module udp_tap (
   assign bist_algorithm = control[11];
   assign bist_copy_test = control[12];
 
-  // falling-edge output
+  // falling-edge output, silenced by the TAP reset at once
+  logic tdo_bit;
+
   always_ff @(negedge tap_clk) begin
     if (state == SHIFT_IR) begin
-      tap_tdo <= ir_shift[0];
+      tdo_bit <= ir_shift[0];
     end else if (state == SHIFT_DR) begin
-      tap_tdo <= dr_shift[0];
+      tdo_bit <= dr_shift[0];
     end else begin
-      tap_tdo <= 1'b0;
+      tdo_bit <= 1'b0;
     end
   end
+
+  assign tap_tdo = tdo_bit && tap_reset_n;
 
 endmodule
