@@ -76,7 +76,7 @@
       "+test=backpressure",
       "+test=fill_reset,resets",
       "+test=power",
-      "+test=trst_stopped,mbist",
+      "+test=trst_stopped,trst_tdo,trst_release,trst_start,mbist",
       "+test=credits",
       "+test=refill",
       "+test=fill_race"

@@ -75,7 +75,7 @@ reason = "TAP reset, asserted at once and released through two flops on the TAP 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap.control[0]"]
+from = ["tap.run"]
 to = ["mbist.u_run_sync.sync_first"]
 reason = "BIST run bit from the TAP into clk"
 
@@ -87,7 +87,7 @@ reason = "BIST done bit from clk into the TAP"
 
 [[crossing]]
 scheme = "qualified"
-from = ["tap.control"]
+from = ["tap.settings"]
 reason = "macro mask, algorithm and copy-test bits are held while the run bit is set and are taken only at a run start, which the synchronized run bit gives"
 
 [[crossing]]

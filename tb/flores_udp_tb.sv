@@ -3234,6 +3234,130 @@ module flores_udp_tb;
       $display("fill_reset: round %0d with rst_n low for %0d cycles done", round, low_cycles);
     endtask
 
+    // a tck edge with trst_n held low, where tap_tdo must read 0
+    task tap_held(bit tms_value);
+      bit value;
+      tap_requests.push_back('{reset: 1'b1, tms: tms_value, tdi: 1'b0, sample: 1'b1});
+      -> drive_update;
+      wait (tap_samples.size() > 0);
+      value = tap_samples.pop_front();
+      if (value !== 1'b0) begin
+        fail("tap_tdo not 0 with trst_n low");
+      end
+    endtask
+
+    // trst_n must clear tap_tdo with no tck edge, so the bit shifted out
+    // last is parked on the pin first.
+    task test_trst_tdo();
+      tck_running = 1'b1;
+      tap_reset();
+
+      // IDCODE bit 0 on the pin, tck parked low
+      tap_step(1'b1);
+      tap_step(1'b0);
+      tap_step(1'b0);
+      tck_running = 1'b0;
+      idle(20);
+      if (tck !== 1'b0 || tap_tdo !== 1'b1) begin
+        fail($sformatf("tck %b and tap_tdo %b in Shift-DR under IDCODE, expected a parked tck and 1", tck, tap_tdo));
+      end
+
+      // trst_n with tck parked
+      -> trst_assert;
+      idle(2);
+      for (int k = 0; k < 60; k++) begin
+        if (tap_tdo !== 1'b0) begin
+          fail($sformatf("tap_tdo is %b %0d cycles after trst_n fell with tck parked", tap_tdo, k + 2));
+          break;
+        end
+        step();
+      end
+      if (tck !== 1'b0) begin
+        fail("tck did not stay parked");
+      end
+
+      // restart
+      tck_running = 1'b1;
+      tap_reset(1'b1, 5);
+      check_idcode();
+      $display("trst_tdo: reset with tck parked and restart done");
+    endtask
+
+    // From Test-Logic-Reset no single tms sequence separates a TAP that
+    // follows the second edge after the release from one that follows the
+    // fourth: tms 1 on the third edge leaves a late TAP in step, tms 0 there
+    // leaves an early one in step. So trst_n is released twice, and each
+    // release is followed by an IDCODE scan that only the correct TAP reaches.
+    task test_trst_release();
+      tck_running = 1'b1;
+      tap_reset();
+
+      // Catches a TAP that follows from the second edge (or the first). tms
+      // is 0, 0, 1, 0 on edges 1 to 4, so the correct TAP sits in
+      // Test-Logic-Reset until edge 4 takes it to Run-Test/Idle. An early one
+      // is in Capture-DR after edge 4, and the scan's 1, 0, 0 leave it in
+      // Pause-DR, which shifts nothing out.
+      repeat (4) tap_held(1'b1);
+      tap_step(1'b0);
+      tap_step(1'b0);
+      tap_step(1'b1);
+      tap_step(1'b0);
+      check_idcode();
+
+      // Catches a TAP that follows from the fourth edge. tms is 1, 1, 0 on
+      // edges 1 to 3, so the correct TAP is in Run-Test/Idle after edge 3.
+      // A late one is still in Test-Logic-Reset, the scan's 1 keeps it
+      // there, and 0, 0 leave it in Run-Test/Idle for the whole shift.
+      repeat (4) tap_held(1'b0);
+      tap_step(1'b1);
+      tap_step(1'b1);
+      tap_step(1'b0);
+      check_idcode();
+      $display("trst_release: both releases done");
+    endtask
+
+    // The run bit falls at once with trst_n, but the mask must hold until
+    // the next tck edge, so a start already in the clk synchronizer runs
+    // with it. Without the test bit the descriptor macro must report fail.
+    task test_trst_start();
+      real delays[5] = '{1.5, 2.0, 0.5, 2.5, 4.0};
+      logic [63:0] value;
+
+      tck_running = 1'b1;
+      fork
+        tap_reset();
+        reset_pulse(10, 1'b0);
+      join
+
+      foreach (delays[d]) begin
+        // clear done, keep the copy engine down
+        reset_pulse(10, 1'b0);
+        tap_reset();
+        bist_control(10'h100, 1'b0, 1'b0, 1'b0);
+
+        // trst_n shortly after the edge that leaves Update-DR, where the run bit rises
+        tap_instruction(IR_BIST_CTRL);
+        tap_scan_to_exit(13, 64'({1'b0, 1'b0, 10'h100, 1'b1}));
+        tap_step(1'b1);
+        tap_step(1'b0);
+        #(delays[d] * period_ns);
+        -> trst_assert;
+        forget_registers();
+
+        // restarted TAP, then the status once a run is surely over
+        tap_reset();
+        idle(4000);
+        tap_instruction(IR_BIST_STATUS);
+        tap_data(11, 64'h0, value);
+        if (value[0] === 1'b1 && value[10:1] !== 10'h100) begin
+          fail($sformatf("trst_n %.1f clk periods after the run start: done with fail bits %b, expected 0100000000",
+                         delays[d], value[10:1]));
+        end
+        $display("trst_start: trst_n %.1f clk periods after Update-DR gives done %b, fail bits %b", delays[d],
+                 value[0], value[10:1]);
+      end
+    endtask
+
   endclass
 
   stimulus driver = new();
@@ -3294,6 +3418,9 @@ module flores_udp_tb;
         "fill_race": driver.test_fill_race();
         "trst_stopped": driver.test_trst_stopped();
         "fill_reset": driver.test_fill_reset();
+        "trst_tdo": driver.test_trst_tdo();
+        "trst_release": driver.test_trst_release();
+        "trst_start": driver.test_trst_start();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
       $display("test %s: %0d boxes, %0d rejected copies, %0d requests, %0d credit pulses, %0d cycles",

@@ -110,6 +110,8 @@ module udp_tap (
 
   // data registers
   logic [31:0] dr_shift;
+  logic        run;
+  logic [12:1] settings;
   logic [12:0] control;
 
   always_ff @(posedge tap_clk) begin
@@ -135,21 +137,23 @@ module udp_tap (
   // still takes them.
   always_ff @(posedge tap_clk or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
-      control[0] <= 1'b0;
+      run <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
-      control[0] <= 1'b0;
+      run <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
-      control[0] <= dr_shift[0];
+      run <= dr_shift[0];
     end
   end
 
   always_ff @(posedge tap_clk) begin
     if (state == TEST_LOGIC_RESET) begin
-      control[12:1] <= '0;
+      settings <= '0;
     end else if (state == UPDATE_DR && instruction == IR_BIST_CTRL) begin
-      control[12:1] <= dr_shift[12:1];
+      settings <= dr_shift[12:1];
     end
   end
+
+  assign control = {settings, run};
 
   assign bist_run = control[0];
   assign bist_mask = control[10:1];
