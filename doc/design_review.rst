@@ -63,9 +63,9 @@ First review
      - With ``tck`` stopped, ``trst_n`` resets nothing, and a run bit that
        powers up at 1 starts March C- under traffic.
      - serious
-     - A run starts only on a rising edge of the synchronized run bit, the edge
-       detector is loaded during ``rst_n``, and ``trst_n`` needs three ``tck``
-       cycles.
+     - A run starts only on a rising edge of the synchronized run bit, and
+       the edge detector is loaded during ``rst_n``. ``trst_n`` resets the
+       TAP at once (row F1).
      - ``mbist``: run bit left at 1 through ``rst_n``; ``resets``: ``trst_n``
        with ``tck`` clocked in mid-run
    * - R7
@@ -275,7 +275,8 @@ by a reviewer who had no part in them.
        top keeps release 1.1's database, whose tree is balanced to the
        partition's clock insertion delay. A rebuilt partition would pass.
      - serious (specification)
-     - The Release 1.2 section names release 1.1's routed ``udp_copy``
+     - The Release 1.2 section of that release's specification named
+       release 1.1's routed ``udp_copy``
        database as the start and what may change. The ECO's sign-off
        configuration holds a frozen table on that database (ports, pins,
        pin order, outline, placement, clock tree), with the new cells
@@ -297,7 +298,8 @@ by a reviewer who had no part in them.
        check read release 1.1's chain file by default, so it failed on the
        ECO netlist with 7,426 flops against 7,414 in the chains.
      - minor (specification)
-     - The Release 1.2 section lists the views written again and those that
+     - The Release 1.2 section of that release's specification listed the
+       views written again and those that
        stay. The ECO writes its own chain file, which the checks on the ECO
        netlists are given.
      - scan checks of both levels in ``make signoff`` on the ECO netlists
@@ -316,3 +318,47 @@ by a reviewer who had no part in them.
      - One sentence now says that ``swizzle_off`` follows the descriptor
        read rule like every field.
      - ``refill`` and ``fill_race`` runs of the patched bench
+   * - F1
+     - With ``tck`` parked, ``trst_n`` low and a BIST_CTRL scan with the run
+       bit left in Exit1-DR, the first two ``tck`` edges after ``tck``
+       restarts moved the TAP to Update-DR and set the run bit, because
+       ``trst_n`` reached the TAP only through its synchronizer. March C-
+       then ran under traffic, and with the copy-engine test bit
+       ``udp_copy`` was reset under traffic.
+     - serious
+     - ``trst_n`` clears the TAP state, the instruction and the BIST_CTRL run
+       bit at once through ``udp_reset_sync``, and only the release waits two
+       ``tck`` edges.
+     - ``trst_stopped``, ``trst_release``
+   * - F2
+     - ``fill_ready`` was high in cycle a + 2 of an ``rst_n`` assertion, in
+       which the synchronized reset already clears the fill input register,
+       so the beat taken then was lost. It was also unknown at power-up
+       until the configuration flops were reset.
+     - serious
+     - The ``fill_ready`` clamp also closes on the synchronized reset.
+     - ``fill_reset``
+   * - F3
+     - With every BIST_CTRL bit cleared at once by ``trst_n``, a ``trst_n``
+       within about two ``clk`` cycles of the Update-DR that sets the run bit
+       let the run start with an empty mask, which reported a pass for a run
+       that tested nothing.
+     - moderate
+     - Only the run bit clears at once. The mask, algorithm and test bits
+       clear on the first ``tck`` edge in Test-Logic-Reset.
+     - ``trst_start``
+   * - F4
+     - A TAP reset with ``tck`` parked in Shift-DR left the last shift bit
+       on ``tap_tdo``, where the interface manual gives 0.
+     - minor
+     - ``tap_tdo`` is gated by the TAP reset.
+     - ``trst_tdo``
+   * - F5
+     - The 23 flops with an asynchronous reset are off the scan chains, so
+       scan reaches neither the TAP controller's state and instruction
+       logic nor the run bit's path into the MBIST controller.
+     - moderate (test)
+     - None in the design, because the kit has no scan flop with an
+       asynchronous reset. A mux in front of the set-reset flop would put
+       them back on the chains and is not built.
+     - the MBIST check on the final netlist drives the TAP; no scan test
