@@ -148,6 +148,25 @@ puts $file "delay cells inserted by endpoint: $added"
 if {[llength $::blocks] > 0} {
   puts $file "scan inputs given a delay cell: [pad_scan_inputs 12.0 eco]"
 }
+
+# The hold repair places its buffers beside their drivers, after the design repair above. In udp_copy one of
+# them drove a 54 um wire to its flop, 25.0 fF against the 23.04 fF of its Liberty on sign-off's parasitics
+# (run 120). The design is repaired once more with the new delay cells kept as they are, so such a wire is
+# buffered and the hold delay stays.
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_masters [$inst getName]] && [string match HB* [[$inst getMaster] getName]]
+      && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_design -slew_margin 30 -cap_margin 20
+puts $file "long wires after the hold repair given a buffer halfway: [buffer_long_wires 256 eco_late]"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
 foreach corner {slow fast} {
   puts $file "repaired $corner setup [worst max $corner], hold [worst min $corner]"
 }
