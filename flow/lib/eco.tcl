@@ -151,21 +151,10 @@ if {[llength $::blocks] > 0} {
 
 # The hold repair places its buffers beside their drivers, after the design repair above. In udp_copy one of
 # them drove a 54 um wire to its flop, 25.0 fF against the 23.04 fF of its Liberty on sign-off's parasitics
-# (run 120). The design is repaired once more with the new delay cells kept as they are, so such a wire is
-# buffered and the hold delay stays.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $old_masters [$inst getName]] && [string match HB* [[$inst getMaster] getName]]
-      && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-repair_design -slew_margin 30 -cap_margin 20
-puts $file "long wires after the hold repair given a buffer halfway: [buffer_long_wires 256 eco_late]"
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
+# (run 120). A second design repair undid the hold margins, to -24.1 ps at FF (run 123), so each new delay cell
+# more than 20 um from its loads is moved beside them instead, where the wire it drives is short and its driver
+# takes back the wire that it drove before.
+puts $file "delay cells moved to their loads: [move_delay_cells_to_loads $old_masters 20.0]"
 
 foreach corner {slow fast} {
   puts $file "repaired $corner setup [worst max $corner], hold [worst min $corner]"

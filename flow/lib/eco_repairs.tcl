@@ -221,3 +221,47 @@ proc pad_scan_inputs {margin_ps prefix} {
   utl::report "scan inputs under $margin_ps ps of hold slack given a delay cell: $added"
   return $added
 }
+
+# delay cells added since old_masters was taken, moved to the centre of their loads when farther than limit_um
+proc move_delay_cells_to_loads {old_masters limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_masters [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set outputs [signal_outputs $inst]
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    lassign [$inst getLocation] from_x from_y
+    if {(abs($x - $from_x) + abs($y - $from_y)) <= $limit_um * $dbu} {
+      continue
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::report "delay cells moved to their loads: $moved"
+  return $moved
+}
