@@ -70,12 +70,12 @@ reason = "core reset, asserted at once and released through two clk flops"
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["tap.u_trst_sync.sync_first"]
+to = ["tap.u_trst_sync.sync_first", "tap.tap_reset_n"]
 reason = "TAP reset, asserted at once and released through two flops on the TAP clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap.run"]
+from = ["bist_run"]
 to = ["mbist.u_run_sync.sync_first"]
 reason = "BIST run bit from the TAP into clk"
 
