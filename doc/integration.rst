@@ -105,11 +105,11 @@ ports as launched and captured at that mean.
      - south
      - 8 ns of the 20 ns ``tck`` period
 
-The scan ports are timed at 470 ps in every mode. In the database of run 98
-every port meets its budget in every mode. The tightest is ``scan_out[23]``
-in mission mode, 7.7 ps inside its budget at SS, so a tester that strobes
-``scan_out`` only in shift, at the 10 ns shift period, keeps more than 5 ns
-of margin.
+The scan ports are timed at 470 ps in every mode. In the database of run 125
+every port meets its budget in every mode. The tightest output is
+``scan_out[20]`` in mission mode, 49.5 ps inside its budget at SS, so a
+tester that strobes ``scan_out`` only in shift, at the 10 ns shift period,
+keeps more than 5 ns of margin.
 
 Test access
 -----------
@@ -190,8 +190,8 @@ levels' sign-off parasitics, one corner to a session, so the partition is
 timed flat inside it. It gives setup and hold at every input, the late
 clock-to-output delay of every output as a table over the load, and the
 insertion delay from ``clk`` and ``tck`` to the registers as clock-tree paths.
-From ``clk`` to its rising-edge registers that delay is 311 to 408 ps at SS,
-229 to 309 ps at TT and 182 to 256 ps at FF. The model carries no on-chip
+From ``clk`` to its rising-edge registers and macros that delay is 286 to
+403 ps at SS, 217 to 314 ps at TT and 177 to 262 ps at FF. The model carries no on-chip
 variation derate and no clock uncertainty, which the chip's constraints add.
 
 The generator builds each output table from the driving cell alone and leaves
@@ -208,8 +208,8 @@ the late path, and the early one is not compared.
 reported on the flat netlists (setup and hold from every input, clock to every
 output, and the clock arrival at the registers) and fails on an arc more than
 0.5 ps more optimistic than flat timing or a clock-tree path more than 1% off.
-For release 1.1 (runs 108 to 111) all 3,462 compared arcs
-agree within 0.001 ps at every corner. The model of release 1.0, written from
+For release 1.3 (runs 124 to 130) all 3,468 compared arcs
+agree within 0.05 ps at every corner. The model of release 1.0, written from
 the top's netlist with the partition's Liberty views, fails the same check on
 560 arcs: its longest clock-tree path was 387 ps short at SS, and the hold of
 ``scan_in[13]`` 32.9 ps optimistic.

@@ -1,7 +1,7 @@
 FLORES-UDP margins
 ==================
 
-The figures below come from runs 108 to 111 of the run table and were written from their sign-off
+The figures below come from runs 124 to 130 of the run table and were written from their sign-off
 reports and the project's own checks by ``scripts/margins_note.py``. Slacks are at 5% OCV with 35 ps of
 setup and 8 ps of hold uncertainty, on extracted parasitics. The register-file and descriptor macros have
 a typical timing view and planning power only, so every slack into or out of a macro, the power and the
@@ -24,21 +24,21 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - 3.5 / 19.5
-     - 194.4 / 15.2
-     - 284.3 / 9.5
+     - 5.6 / 18.7
+     - 187.1 / 19.2
+     - 282.2 / 7.4
    * - ``shift``
-     - 5297.9 / 19.5
-     - 5488.8 / 15.2
-     - 5578.7 / 9.5
+     - 5300.0 / 18.7
+     - 5481.5 / 19.2
+     - 5576.6 / 7.4
    * - ``capture``
-     - 3.5 / 19.5
-     - 194.4 / 15.2
-     - 284.3 / 9.5
+     - 5.6 / 18.7
+     - 187.1 / 19.2
+     - 282.2 / 7.4
    * - ``mbist``
-     - 3.5 / 19.5
-     - 194.4 / 15.2
-     - 284.3 / 9.5
+     - 5.6 / 18.7
+     - 187.1 / 19.2
+     - 282.2 / 7.4
 
 ``flores_udp``
 
@@ -50,25 +50,25 @@ Setup / hold slack in ps, the worst over each mode's endpoints.
      - TT
      - FF
    * - ``func``
-     - 7.7 / 19.4
-     - 160.4 / 11.8
-     - 233.8 / 3.2
+     - 13.7 / 22.8
+     - 167.6 / 15.1
+     - 221.0 / 5.5
    * - ``tc_off``
-     - 9.2 / 20.0
-     - 191.6 / 11.8
-     - 233.4 / 5.3
+     - 13.7 / 22.8
+     - 166.5 / 15.1
+     - 218.4 / 5.5
    * - ``shift``
-     - 697.3 / 18.9
-     - 825.8 / 11.8
-     - 896.5 / 5.3
+     - 699.5 / 22.8
+     - 827.5 / 15.1
+     - 897.0 / 5.5
    * - ``capture``
-     - 9.2 / 18.9
-     - 192.2 / 11.7
-     - 233.9 / 3.2
+     - 13.7 / 22.8
+     - 167.7 / 15.1
+     - 219.6 / 5.5
    * - ``mbist``
-     - 7.7 / 19.4
-     - 160.4 / 11.8
-     - 233.8 / 3.2
+     - 13.7 / 22.8
+     - 167.6 / 15.1
+     - 221.0 / 5.5
 
 Flat timing
 -----------
@@ -80,38 +80,38 @@ The boundary column is the partition's mean register arrival minus the top's.
 
    flat WNS in ps
      mode     corner     setup      hold   drivers without parasitics
-     func     SS           9.2      15.4                         1143
-     func     TT         160.1       8.9                         1143
-     func     FF         236.6       2.4                         1143
-     tc_off   SS           9.2      19.9                         1143
-     tc_off   TT         191.7      11.8                         1143
-     tc_off   FF         233.4       5.3                         1143
-     shift    SS         696.4      16.0                         1143
-     shift    TT         827.7      11.8                         1143
-     shift    FF         898.4       5.3                         1143
-     capture  SS           9.2      16.0                         1143
-     capture  TT         194.1      10.4                         1143
-     capture  FF         235.8       1.5                         1143
-     mbist    SS           9.2      15.4                         1143
-     mbist    TT         160.1       8.9                         1143
-     mbist    FF         236.6       2.4                         1143
+     func     SS           5.6      22.8                         1172
+     func     TT         163.2      15.1                         1172
+     func     FF         217.7       5.5                         1172
+     tc_off   SS          13.7      22.8                         1172
+     tc_off   TT         166.5      15.1                         1172
+     tc_off   FF         218.4       5.5                         1172
+     shift    SS         690.3      22.8                         1172
+     shift    TT         821.8      15.1                         1172
+     shift    FF         894.7       5.5                         1172
+     capture  SS           5.6      22.8                         1172
+     capture  TT         161.9      15.1                         1172
+     capture  FF         217.4       5.5                         1172
+     mbist    SS           5.6      22.8                         1172
+     mbist    TT         163.2      15.1                         1172
+     mbist    FF         217.7       5.5                         1172
    late insertion delay at the registers in ps: min, mean, max (skew is max - min); boundary is the partition's mean less the top's
      mode     corner                        top                   udp_copy  boundary
-     func     SS            137.2 400.3 10182.0          365.5 403.4 443.5       3.1
-     func     TT            102.1 298.3 10136.8          268.7 298.4 333.1       0.1
-     func     FF             82.5 240.6 10111.4          214.4 239.2 273.0      -1.4
-     tc_off   SS            137.2 400.7 10182.0                    stopped         -
-     tc_off   TT            102.1 298.7 10136.8                    stopped         -
-     tc_off   FF             82.5 241.1 10111.4                    stopped         -
-     shift    SS             358.0 404.2 5423.2          365.5 403.4 443.5      -0.7
-     shift    TT             259.3 300.9 5319.8          268.7 298.4 333.1      -2.5
-     shift    FF             204.0 242.4 5259.2          214.4 239.2 273.0      -3.2
-     capture  SS             358.0 402.8 1011.2          365.5 403.4 443.5       0.6
-     capture  TT              259.3 299.6 907.8          268.7 298.4 333.1      -1.2
-     capture  FF              204.0 241.1 847.2          214.4 239.2 273.0      -1.9
-     mbist    SS            137.2 400.3 10182.0          365.5 403.4 443.5       3.1
-     mbist    TT            102.1 298.3 10136.8          268.7 298.4 333.1       0.1
-     mbist    FF             82.5 240.6 10111.4          214.4 239.2 273.0      -1.4
+     func     SS            143.4 386.7 10164.8          363.3 402.4 439.3      15.7
+     func     TT            106.8 288.9 10121.2          267.9 297.4 327.5       8.5
+     func     FF             85.2 234.1 10095.6          213.8 238.0 267.6       3.8
+     tc_off   SS            143.4 389.0 10164.8                    stopped         -
+     tc_off   TT            106.8 290.8 10121.2                    stopped         -
+     tc_off   FF             85.2 235.9 10095.6                    stopped         -
+     shift    SS             328.7 391.5 5460.5          363.3 402.4 439.3      10.9
+     shift    TT             245.6 292.3 5344.5          267.9 297.4 327.5       5.1
+     shift    FF             198.4 236.7 5276.8          213.8 238.0 267.6       1.3
+     capture  SS             328.7 390.2 1048.5          363.3 402.4 439.3      12.2
+     capture  TT              245.6 290.9 932.5          267.9 297.4 327.5       6.4
+     capture  FF              198.4 235.4 864.8          213.8 238.0 267.6       2.6
+     mbist    SS            143.4 386.7 10164.8          363.3 402.4 439.3      15.7
+     mbist    TT            106.8 288.9 10121.2          267.9 297.4 327.5       8.5
+     mbist    FF             85.2 234.1 10095.6          213.8 238.0 267.6       3.8
    PASS flat_timing
 
 Ports and clocks
@@ -131,20 +131,20 @@ block beyond the specification's external delay.
      - worst path
    * - output setup
      - SS
-     - 327.3
+     - 319.1
      - ``u_desc_table.u_bank_low.bist_fail$_SDFFE_PP0P_/QN to bist_fail[0]``
    * - output setup
      - FF
-     - 481.7
+     - 488.5
      - ``u_desc_table.u_bank_low.bist_fail$_SDFFE_PP0P_/QN to bist_fail[0]``
    * - output hold
      - SS
-     - 66.6
-     - ``walk_data[215]$_SDFF_PP0_/QN to walk_data[215]``
+     - 77.9
+     - ``walk_data[336]$_SDFF_PP0_/QN to walk_data[336]``
    * - output hold
      - FF
-     - 29.2
-     - ``walk_data[215]$_SDFF_PP0_/QN to walk_data[215]``
+     - 34.9
+     - ``walk_data[217]$_SDFF_PP0_/QN to walk_data[217]``
 
 ``flores_udp``
 
@@ -157,20 +157,20 @@ block beyond the specification's external delay.
      - worst path
    * - output setup
      - SS
-     - 7.7
-     - ``configuration.clock_on_delayed$_SDFF_PN0_/QN to scan_out[23]``
+     - 49.5
+     - ``configuration.copy_override$_SDFFE_PN0P_/QN to scan_out[20]``
    * - output setup
      - FF
-     - 245.0
-     - ``configuration.clock_on_delayed$_SDFF_PN0_/QN to scan_out[21]``
+     - 236.1
+     - ``iss_credit$_SDFF_PP0_/QN to iss_credit``
    * - output hold
      - SS
-     - 89.4
-     - ``req1_data[35]$_SDFFE_PN0P_/QN to req1_data[35]``
+     - 64.7
+     - ``req0_data[85]$_SDFFE_PN0P_/QN to req0_data[85]``
    * - output hold
      - FF
-     - 45.8
-     - ``req1_data[74]$_SDFFE_PN0P_/QN to req1_data[74]``
+     - 27.9
+     - ``req0_data[85]$_SDFFE_PN0P_/QN to req0_data[85]``
 
 .. list-table::
    :header-rows: 1
@@ -182,17 +182,17 @@ block beyond the specification's external delay.
      - limit
      - clock latency (ps)
    * - ``udp_copy``
-     - 40.5
+     - 37.4
      - 58.8
-     - 45.6
+     - 35.6
      - 60
-     - 311.9
+     - 311.6
    * - ``flores_udp``
-     - 39.9
+     - 56.2
      - 58.8
-     - 46.0
+     - 48.6
      - 60
-     - 379.2
+     - 367.8
 
 Power and drop
 --------------
@@ -220,13 +220,13 @@ against the 3% limit.
      - 0.09
      - 0.29
      - 0.38
-     - 0.47
+     - 0.48
      - 3.0
    * - VSS
      - 0.10
-     - 1.71
-     - 1.80
-     - 2.26
+     - 1.73
+     - 1.83
+     - 2.29
      - 3.0
 
 Power on the workload run: ``udp_copy`` 15.0 mW, the top with it 61.8 mW (estimates).
@@ -244,59 +244,59 @@ The top's hand-off timing model against timing reported on both final netlists, 
 
    slow (SS)
      group    ports  arcs             setup              hold   clock-to-output        clock tree
-     iss_        68   135       -0.0 .. 0.0       -0.0 .. 0.0      -0.0 .. -0.0                 -
+     iss_        68   135       -0.0 .. 0.0       -0.0 .. 0.0        0.0 .. 0.0                 -
      opnd_      141   141                 -                 -       -0.0 .. 0.0                 -
-     req0_      114   115        0.0 .. 0.0      -0.0 .. -0.0       -0.0 .. 0.0                 -
-     req1_      114   115      -0.0 .. -0.0      -0.0 .. -0.0       -0.0 .. 0.0                 -
-     fill_      265   529       -0.0 .. 0.0       -0.0 .. 0.0        0.0 .. 0.0                 -
-     tap_         3     6       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
+     req0_      114   115      -0.0 .. -0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
+     req1_      114   115        0.0 .. 0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
+     fill_      265   529       -0.0 .. 0.0       -0.0 .. 0.0      -0.0 .. -0.0                 -
+     tap_         3     8      -0.0 .. -0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
      scan_       61    94       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
      other        5    19       -0.0 .. 0.0                 -                 -       -0.0 .. 0.0
-     all        771  1154       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0
+     all        771  1156       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0
      without arcs on both sides: test_mode
 
    typical (TT)
      group    ports  arcs             setup              hold   clock-to-output        clock tree
-     iss_        68   135       -0.0 .. 0.0       -0.0 .. 0.0      -0.0 .. -0.0                 -
+     iss_        68   135       -0.0 .. 0.0       -0.0 .. 0.0        0.0 .. 0.0                 -
      opnd_      141   141                 -                 -       -0.0 .. 0.0                 -
-     req0_      114   115      -0.0 .. -0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
+     req0_      114   115      -0.0 .. -0.0      -0.0 .. -0.0       -0.0 .. 0.0                 -
      req1_      114   115      -0.0 .. -0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
-     fill_      265   529       -0.0 .. 0.0       -0.0 .. 0.0        0.0 .. 0.0                 -
-     tap_         3     6        0.0 .. 0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
+     fill_      265   529       -0.0 .. 0.0       -0.0 .. 0.0      -0.0 .. -0.0                 -
+     tap_         3     8       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
      scan_       61    94       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
      other        5    19       -0.0 .. 0.0                 -                 -       -0.0 .. 0.0
-     all        771  1154       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0
+     all        771  1156       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0
      without arcs on both sides: test_mode
 
    fast (FF)
      group    ports  arcs             setup              hold   clock-to-output        clock tree
      iss_        68   135       -0.0 .. 0.0       -0.0 .. 0.0      -0.0 .. -0.0                 -
      opnd_      141   141                 -                 -       -0.0 .. 0.0                 -
-     req0_      114   115      -0.0 .. -0.0      -0.0 .. -0.0       -0.0 .. 0.0                 -
-     req1_      114   115        0.0 .. 0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
-     fill_      265   529       -0.0 .. 0.0       -0.0 .. 0.0      -0.0 .. -0.0                 -
-     tap_         3     6      -0.0 .. -0.0      -0.0 .. -0.0        0.0 .. 0.0                 -
+     req0_      114   115        0.0 .. 0.0      -0.0 .. -0.0       -0.0 .. 0.0                 -
+     req1_      114   115      -0.0 .. -0.0        0.0 .. 0.0       -0.0 .. 0.0                 -
+     fill_      265   529       -0.0 .. 0.0       -0.0 .. 0.0        0.0 .. 0.0                 -
+     tap_         3     8       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
      scan_       61    94       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0                 -
-     other        5    19       -0.0 .. 0.0                 -                 -       -0.0 .. 0.0
-     all        771  1154       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0
+     other        5    19        0.0 .. 0.0                 -                 -       -0.0 .. 0.0
+     all        771  1156       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0       -0.0 .. 0.0
      without arcs on both sides: test_mode
 
    most optimistic arc of each figure
      corner   figure                ps  arc
-     slow     setup               -0.0  scan_en setup_rising clk (model 2343.3, flat 2343.3)
-     slow     hold                -0.0  fill_data[116] hold_rising clk (model 262.1, flat 262.1)
-     slow     clock-to-output     -0.0  req0_data[28] rising_edge clk (model 498.6, flat 498.6)
-     slow     clock tree          -0.0  tck min_clock_tree_path positive_unate fall (model 113.9, flat 113.9)
-     typical  setup               -0.0  fill_data[167] setup_rising clk (model -188.8, flat -188.8)
-     typical  hold                -0.0  fill_data[216] hold_rising clk (model 134.2, flat 134.2)
-     typical  clock-to-output     -0.0  req1_data[72] rising_edge clk (model 361.1, flat 361.1)
-     typical  clock tree          -0.0  tck min_clock_tree_path positive_unate fall (model 84.3, flat 84.3)
-     fast     setup               -0.0  fill_data[111] setup_rising clk (model -146.2, flat -146.2)
-     fast     hold                -0.0  fill_data[74] hold_rising clk (model 166.7, flat 166.7)
-     fast     clock-to-output     -0.0  req1_data[0] rising_edge clk (model 313.3, flat 313.3)
-     fast     clock tree          -0.0  tck max_clock_tree_path negative_unate fall (model 92.4, flat 92.4)
+     slow     setup               -0.0  fill_data[228] setup_rising clk (model -203.9, flat -203.9)
+     slow     hold                -0.0  fill_data[197] hold_rising clk (model 131.0, flat 131.0)
+     slow     clock-to-output     -0.0  opnd_data[127] rising_edge clk (model 479.6, flat 479.6)
+     slow     clock tree          -0.0  clk min_clock_tree_path negative_unate fall (model 381.1, flat 381.1)
+     typical  setup               -0.0  fill_data[82] setup_rising clk (model -152.2, flat -152.2)
+     typical  hold                -0.0  iss_imm[2] hold_rising clk (model 159.6, flat 159.6)
+     typical  clock-to-output     -0.0  req0_data[70] rising_edge clk (model 369.7, flat 369.7)
+     typical  clock tree          -0.0  clk max_clock_tree_path negative_unate fall (model 305.2, flat 305.2)
+     fast     setup               -0.0  fill_data[175] setup_rising clk (model -74.1, flat -74.1)
+     fast     hold                -0.0  fill_data[147] hold_rising clk (model 156.6, flat 156.6)
+     fast     clock-to-output     -0.0  req0_data[19] rising_edge clk (model 309.8, flat 309.8)
+     fast     clock tree          -0.0  clk max_clock_tree_path positive_unate fall (model 278.1, flat 278.1)
 
-   3462 arcs compared
+   3468 arcs compared
    PASS timing_model
 
 Size and threshold mix
@@ -306,11 +306,11 @@ Size and threshold mix
 
    SLVT share of kit cells (at most 35%)
      level           cells     slvt share %
-     udp_copy        48001     2257     4.7
-     flores_udp      26492      808     3.0
-     both            74493     3065     4.1
+     udp_copy        48776     2404     4.9
+     flores_udp      26203      869     3.3
+     both            74979     3273     4.4
    starting utilization at placement (54%, at least 53.5% and below 54.5%)
-     placed: top cells 3239 um2, udp_copy cells 6403 um2, macros 5359 um2, top core 27589 um2, utilization 54.37%
-     final:  top cells 3597 um2, udp_copy cells 7331 um2, macros 5359 um2, top core 27589 um2, utilization 59.03% (not judged)
+     placed: top cells 3240 um2, udp_copy cells 6424 um2, macros 5359 um2, top core 27589 um2, utilization 54.46%
+     final:  top cells 3572 um2, udp_copy cells 7419 um2, macros 5359 um2, top core 27589 um2, utilization 59.26% (not judged)
 
-Placed cells: ``udp_copy`` 48001, top 26492.
+Placed cells: ``udp_copy`` 48776, top 26203.

@@ -609,11 +609,11 @@ of its model's clock power, which is pessimistic as well.
    * - VSS
      - 2.4
      - 0.10
-     - 1.71
-     - 1.80
+     - 1.73
+     - 1.83
 
-The figures are from the sign-off runs of release 1.1, run 110 for
-``udp_copy`` and run 111 for the top. The top's worst VDD point is at bank 2's
+The figures are from the sign-off runs of release 1.3, run 129 for
+``udp_copy`` and run 130 for the top. The top's worst VDD point is at bank 2's
 copy B and its worst VSS point at a hold cell at the south-west corner.
 
 The power and drop are measured on the testbench's workload run
@@ -827,29 +827,23 @@ that the interface manual defines. These survivors are of the second kind.
        clocked cycle of ``tc_reset``. The credit counter is cleared and ignores
        it, and the manual lets such a copy set the descriptor error or not
        (Credits).
-   * - ``udp_copy`` 11
-     - a walker steps once more after a box's last request
-     - The step changes only the shared-memory row address, which every new
-       box loads again. A walker's stepping state after the last request is
-       not architectural (Bulk copy).
    * - ``udp_copy`` 97
      - the descriptor register is clocked during ``tc_reset``
      - Every ``COPY`` makes its own lookup and loads the register on the edge
        before it is read, so nothing that another load leaves is ever used
        (Descriptor table and fill).
-   * - ``flores_udp`` 5
+   * - ``flores_udp`` 3
      - the clamp of ``walk_data[106]`` is left open
      - The arbiter reads ``walk_data`` only with ``walk_valid`` high, and that
        clamp closes on the same enable (Bulk copy).
-   * - ``flores_udp`` 99, 108
+   * - ``flores_udp`` 98, 108
      - a walker queue's ready is wrong in the cycle after a push
      - A walker offers no request in the cycle after one of its requests is
        taken, so the ready is never used in that cycle (Bulk copy).
 
-Mutant numbers are those of the sign-off runs named in the run table, and the
-command may number the walker-queue mutants 98 and 109 in another run. On the
-patched RTL of release 1.2 the draw of ``udp_copy`` numbers the extra step 12,
-and the command sets it aside in some runs and not in others.
+Mutant numbers are those of the sign-off runs of release 1.3 named in the run
+table, and the command may number the walker-queue mutants 99 and 109 in
+another run. It sets ``udp_copy`` mutants 12 and 23 aside by its own rule.
 
 Descriptor bit 441
 ------------------

@@ -57,9 +57,9 @@ column.
      - placement
      - 0 (+1.6)
      - 0
-     - 
+     -
      - 439 (GR)
-     - 
+     -
      - 40,504 cells
      - udp_copy in the top outline
    * - 5
@@ -67,39 +67,39 @@ column.
      - placement
      - -229 to -288
      - -12.7
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - Top-level placement
    * - 6
      - ``flores_udp``
      - global placement
      - -1,467
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - Top-level placement
    * - 7
      - ``flores_udp``
      - placement
      - 0 (+54)
      - 0
-     - 
+     -
      - 19,514 (GR)
-     - 
-     - 
+     -
+     -
      - Top-level placement
    * - 8
      - ``flores_udp``
      - placement
      - 0 (+38)
      - 0
-     - 
+     -
      - 15,204 (GR)
-     - 
+     -
      - 23,571 cells
      - Top-level placement
    * - 9
@@ -126,7 +126,7 @@ column.
      - ``udp_copy``
      - clock tree
      - +7.7 (placement RC)
-     - 
+     -
      - +0.9 SS, -1.0 FF; 3,529 hold cells
      - 0 (GR)
      - 3,996 (stopped)
@@ -136,20 +136,20 @@ column.
      - ``flores_udp``
      - global route
      - +74
-     - 
-     - 
+     -
+     -
      - 73 to 428 (GR)
-     - 
-     - 
+     -
+     -
      - Top-level routing congestion
    * - 13
      - both
      - placement
      - 0 (+58.4); 0 (+38.4)
      - 0; 0
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 40,502 and 23,283 cells
      - Top-level routing congestion
    * - 14
@@ -1212,3 +1212,113 @@ column.
      - 0
      - 3,597
      - Release 1.2
+   * - 120
+     - ``udp_copy``
+     - make to GDS and views at commit b15784e, descriptor bit 441 in the RTL (3,201 s); timing ECO 7 swaps
+     - +6.0
+     - 0.00
+     - +3.5 FF
+     - 0
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 121
+     - ``flores_udp``
+     - make at commit cfd5d70 on run 120's views; global route passed (setup -11.5 ps at the fill gate enable before the eco stage); stopped in detailed routing when the partition's eco stage changed
+     - -11.5
+     -
+     - +5.0 FF
+     - 0
+     -
+     -
+     - Release 1.3
+   * - 122
+     - ``udp_copy``
+     - sign-off of run 120 without a record: SIGNOFF FAIL on electrical (one delay cell of the eco stage's hold repair driving a 54 um wire, 25.0 fF and 492 ps) and record (wire length against release 1.1's)
+     - +7.0
+     - 0.00
+     - +3.3 FF
+     -
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 123
+     - ``udp_copy``
+     - eco stage with a second design repair after the hold repair (commit d4279ee): setup -28.3 ps, hold -24.1 ps FF on placement parasitics; stopped before its route
+     - -28.3
+     -
+     - -24.1 FF
+     -
+     -
+     -
+     - Release 1.3
+   * - 124
+     - ``udp_copy``
+     - make from the eco stage at commit e642bcd: 18 delay cells moved to their loads, whole eco route, timing ECO 6 swaps (1,467 s)
+     - +5.6
+     - 0.00
+     - +7.4 FF
+     - 0
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 125
+     - ``flores_udp``
+     - make at commit e642bcd on run 124's views (2,443 s): eco stage 818 cells, timing ECO 2 swaps
+     - +13.7
+     - 0.00
+     - +5.5 FF
+     - 0
+     - 0
+     - 3,572
+     - Release 1.3
+   * - 126
+     - ``udp_copy``
+     - sign-off of run 124 without a record: SIGNOFF FAIL on record alone (wire length 339,580 um against release 1.1's 312,171 um)
+     - +5.6
+     - 0.00
+     - +7.4 FF
+     -
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 127
+     - ``udp_copy``
+     - make signoff in a clone of e642bcd, sign-off with a record: SIGNOFF PASS, 26 passed (lock not compared in the clone)
+     - +5.6
+     - 0.00
+     - +7.4 FF
+     -
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 128
+     - ``flores_udp``
+     - make signoff, sign-off with a record: SIGNOFF FAIL on crossings alone (the list named the run bit and the synchronizer by their RTL names); every own check passed
+     - +13.7
+     - 0.00
+     - +5.5 FF
+     -
+     - 0
+     - 3,572
+     - Release 1.3
+   * - 129
+     - ``udp_copy``
+     - sign-off of run 124 from the main checkout with a record: SIGNOFF PASS, 27 passed
+     - +5.6
+     - 0.00
+     - +7.4 FF
+     -
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 130
+     - ``flores_udp``
+     - sign-off of run 125 from the main checkout with a record, crossing list corrected: SIGNOFF PASS, 29 passed
+     - +13.7
+     - 0.00
+     - +5.5 FF
+     -
+     - 0
+     - 3,572
+     - Release 1.3
