@@ -72,11 +72,9 @@ parked. The hand-off timing model gives the clock's insertion delay from
 ``clk`` and ``tck`` to the registers. ``rst_n`` and ``trst_n`` are asynchronous inputs with
 synchronizers inside the block. Because the flops behind ``rst_n`` have a
 synchronous reset, ``rst_n`` must be held low for at least three ``clk``
-cycles with ``clk`` running. ``trst_n`` resets the TAP at once, with ``tck``
-running or parked, and the TAP follows ``tap_tms`` from the third ``tck``
-edge after it rises (interface manual, section Resets). Holding ``trst_n``
-low from power-up therefore keeps BIST_CTRL cleared whether ``tck`` runs or
-not.
+cycles with ``clk`` running. ``trst_n`` acts on the TAP as the interface
+manual gives in section Resets, so holding it low from power-up keeps the
+BIST_CTRL run bit cleared whether ``tck`` runs or not.
 
 Timing at the boundary
 ----------------------
