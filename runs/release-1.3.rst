@@ -224,8 +224,14 @@ and 130).
 The survivors are argued in the specification's Verification section. The
 top's port-register skew is 56.2 ps against 58.8 ps (capture mode at SS, 55.4
 ps in ``func``), with the fill input's valid register 56 ps before the mean,
-which is closer to the limit than release 1.1's 39.9 ps. The release bars (``make release``) were run after
-these two runs.
+which is closer to the limit than release 1.1's 39.9 ps. The release bars
+(``make release``, runs 131 and 132) then pass at both levels on the same
+databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS udp_copy: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS flores_udp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not done
 --------

@@ -1322,3 +1322,23 @@ column.
      - 0
      - 3,572
      - Release 1.3
+   * - 131
+     - ``udp_copy``
+     - release bars (``make release``) on run 124: SIGNOFF PASS, 28 passed
+     - +5.6
+     - 0.00
+     - +7.4 FF
+     -
+     - 0
+     - 7,419
+     - Release 1.3
+   * - 132
+     - ``flores_udp``
+     - release bars on run 125: SIGNOFF PASS, 30 passed
+     - +13.7
+     - 0.00
+     - +5.5 FF
+     -
+     - 0
+     - 3,572
+     - Release 1.3

@@ -24,8 +24,9 @@ in that run failed only on its crossing list, which named the TAP's new
 registers by their RTL names. With the list corrected, both levels were
 signed off again from this checkout with a record (runs 129 and 130):
 SIGNOFF PASS at both levels, setup +5.6 ps and +13.7 ps, hold +7.4 ps and
-+5.5 ps. Every own check of `make signoff` passes, and `signoff/pending`
-holds no row.
++5.5 ps. Every own check of `make signoff` passes, `signoff/pending`
+holds no row, and the release bars (`make release`, runs 131 and 132) pass
+at both levels.
 
 The release 1.2 ECO (patches in `eco/swizzle_off`, scripts in `flow/eco.mk`
 and `flow/eco/`, configurations `signoff/udp_copy_eco.toml` and
@@ -62,7 +63,7 @@ Figures from the runs named, which are numbered as in the run table under
 | routing | no overflow, no DRC | 0 global overflow and 0 router violations at both levels | 124, 125 |
 | DRC, LVS | no class of error beyond a stock block's | both pass at both levels | 129, 130 |
 | test and power intent | scan through every chain, MBIST, isolation, reset, on the final netlists | scan flush and four-state reset pass on both final netlists, with the 23 TAP flops that `trst_n` resets off the chains; MBIST with planted faults in a register-file and a descriptor macro passes; four-state isolation with every other always-on flop loaded by scan passes; the bench (`gatesim`) passes on both final netlists; the UPF check passes on the top's final database; the hand-off timing model agrees with flat timing on all 3,468 arcs | 127, 128 |
-| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS, top PASS | 129, 130 |
+| sign-off | SIGNOFF PASS at both levels | `udp_copy` PASS, top PASS; `--release` PASS at both levels | 129 to 132 |
 
 The figures come from runs 124 to 130 (record "Release 1.3"). Figures that
 rest on the `fakeram7_64x256` and `fakeregfile_128x64` models, which have a
@@ -75,14 +76,14 @@ Release 1.3 is the commit that carries the record "Release 1.3", on the
 databases of runs 124 and 125. Its figures beside those of the earlier
 releases:
 
-| figure | release 1.1 (runs 108 to 111) | release 1.2 (runs 114 to 119) | release 1.3 (runs 124 to 130) |
+| figure | release 1.1 (runs 108 to 111) | release 1.2 (runs 114 to 119) | release 1.3 (runs 124 to 132) |
 |---|---|---|---|
 | made by | the flow | ECO on release 1.1's `udp_copy` | the flow |
 | `udp_copy` setup, hold | +3.5 ps, +9.5 ps | +3.9 ps, +9.7 ps | +5.6 ps, +7.4 ps |
 | top setup, hold | +7.7 ps, +3.2 ps | +7.7 ps, +3.2 ps | +13.7 ps, +5.5 ps |
 | flat setup, hold | +9.2 ps, +1.5 ps | +8.8 ps, +0.5 ps | +5.6 ps, +5.5 ps |
 | drop `udp_copy`; top VDD; summed VDD_TC, VSS | 0.10%; 1.82%; 0.38%, 1.80% | 0.10%; 1.82%; 0.38%, 1.81% | 0.10%; 1.82%; 0.38%, 1.83% (estimates) |
-| sign-off | PASS, PASS | OPEN on the nets-rerouted goal, OPEN on levels | PASS, PASS |
+| sign-off | PASS, PASS; release bars pass | OPEN on the nets-rerouted goal, OPEN on levels | PASS, PASS; release bars pass |
 | bench | 217.6 GB/s, first request 11 cycles | the same | the same |
 
 Release 1.2 is commit 2bf971d on release 1.1's databases, with `udp_copy`
